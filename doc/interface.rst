@@ -1,0 +1,654 @@
+Interface
+=========
+
+This document specifies what is seen at the ports and registers of the
+service-chain classifier. A testbench or driver is written from it alone.
+Cycle counts refer to rising edges of ``clk``. Edge 1 is the edge at which a
+descriptor is accepted (``key_valid`` and ``key_ready`` both sampled high).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - core reset, active low, asynchronous input
+   * - ``key_valid``
+     - in
+     - 1
+     - west
+     - descriptor offered
+   * - ``key_data``
+     - in
+     - 192
+     - west
+     - descriptor, see `Descriptor`_
+   * - ``key_ready``
+     - out
+     - 1
+     - west
+     - descriptor can be accepted in this cycle
+   * - ``hdr_valid``
+     - out
+     - 1
+     - east
+     - one beat per accepted descriptor, no backpressure
+   * - ``hdr_data``
+     - out
+     - 640
+     - east
+     - outer header, first byte in bits 639:632
+   * - ``hdr_len``
+     - out
+     - 7
+     - east
+     - header length in bytes, 0 on a miss
+   * - ``hdr_tag``
+     - out
+     - 16
+     - east
+     - tag of the descriptor
+   * - ``apb_pclk``
+     - in
+     - 1
+     - north
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - north
+     - APB reset, active low, asynchronous input
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - north
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - north
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - north
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - north
+     - byte strobes
+   * - ``apb_pprot``
+     - in
+     - 3
+     - north
+     - accepted and ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - north
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - north
+     - access completes
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - north
+     - access failed
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - north
+     - scan shift enable, test mode (clock gates open)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 80 each
+     - north
+     - chains 0 to 63 pass through the slices (chain ``8s+c`` is chain
+       ``c`` of slice ``s``), chains 64 to 79 are the top's own
+
+Descriptor
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``key_data``
+     - Field
+   * - 31:0
+     - IPv4 source address
+   * - 63:32
+     - IPv4 destination address
+   * - 79:64
+     - L4 source port
+   * - 95:80
+     - L4 destination port
+   * - 103:96
+     - IP protocol
+   * - 109:104
+     - DSCP
+   * - 117:110
+     - ingress port
+   * - 141:118
+     - tenant VNI
+   * - 153:142
+     - VLAN ID
+   * - 159:154
+     - reserved, part of the key like any other bit
+   * - 175:160
+     - packet length in bytes
+   * - 191:176
+     - tag
+
+Bits 159:0 are the key. The source and destination fields of each pair are
+adjacent and equal in width, so that a later revision can order them.
+
+Key interface
+-------------
+
+``key_data`` and ``key_valid`` are registered with no logic in front, and
+``key_ready`` comes from a flip-flop. A descriptor is accepted at every edge
+at which ``key_valid`` and ``key_ready`` are both high. ``key_ready`` is high
+in every cycle except:
+
+* while the core domain is in reset (see `Resets`_);
+* one cycle for each command word of a table operation (see `Table writes`_).
+
+Throughput is therefore one descriptor per cycle, less one cycle per command
+word.
+
+Header interface
+----------------
+
+Every accepted descriptor gives exactly one beat with ``hdr_valid`` high, in
+acceptance order. The beat is sampled by the receiver at edge 15, that is 14
+cycles after the edge at which the descriptor was accepted, in every case.
+The latency is fixed and never above 17 cycles. ``hdr_tag`` carries bits
+191:176 of the descriptor on hits and misses. On a miss ``hdr_len`` is 0 and
+``hdr_data`` is all zero. While ``hdr_valid`` is low, ``hdr_data``,
+``hdr_len`` and ``hdr_tag`` have no meaning.
+
+On a hit, ``hdr_data`` is the template image of the winning rule (see
+`Template entry`_) with the fields below written over it. Bytes are numbered
+from 0, byte ``k`` in ``hdr_data[639-8k:632-8k]``, and multi-byte fields are
+big-endian. ``L`` is the template length, ``P`` the packet length from the
+descriptor, ``o`` the IPv4 offset, 18 if the template's VLAN flag is set and 14
+otherwise. Sums are modulo 65536.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - ``o+2``, ``o+3``
+     - IPv4 total length
+     - ``L - o + P``
+   * - ``o+10``, ``o+11``
+     - IPv4 header checksum
+     - ones' complement of the ones' complement sum of the ten 16-bit words
+       of bytes ``o`` to ``o+19``, taken with the total length above and with
+       the checksum field as zero
+   * - ``o+20``, ``o+21``
+     - UDP source port
+     - ``0xC000 | (F & 0x3FFF)``, where ``F`` is the flow hash
+   * - ``o+24``, ``o+25``
+     - UDP length
+     - ``L - o - 20 + P``
+   * - ``o+40`` to ``o+42``
+     - NSH service path identifier
+     - SPI of the winning rule
+   * - ``o+43``
+     - NSH service index
+     - SI of the winning rule
+
+All other bytes, the Ethernet and VLAN headers, the rest of the IPv4 and UDP
+headers (UDP checksum included), the VXLAN-GPE header at ``o+28`` and the NSH
+base header and context at ``o+36`` and ``o+44``, are the template's own.
+``hdr_len`` is ``L``. Bytes at and beyond ``L`` are passed from the template
+image, in which software keeps them zero.
+
+The flow hash ``F`` is CRC-16 with polynomial 0x1021 and initial value 0xFFFF,
+without reflection or final XOR, over key bits 159 down to 0, most
+significant bit first. It is computed on the unmasked key.
+
+Lookup
+------
+
+Slice ``s`` (0 to N-1) holds a 160-bit mask ``M``, a 175-bit secret ``S``, two
+ways of 256 rule entries and 64 templates, and the top holds an enable bit for
+it. For each descriptor every slice computes:
+
+* the masked key ``K = key & M``;
+* the Toeplitz hash ``h``, 16 bits: for ``i`` from 0 to 159, if
+  ``K[159-i]`` is set, ``h`` is XORed with ``S[174-i:159-i]``;
+* the bucket indices ``i0 = h[15:8]`` for way 0 and ``i1 = h[7:0]`` for way 1.
+
+Way ``w`` hits when its entry at ``iw``, after correction, is valid, has no
+uncorrectable error, and holds a masked key equal to ``K``. When both ways
+hit, the higher priority wins and way 0 wins a tie. The slice's candidate is
+then a hit with that rule's priority, SPI, SI and template, unless the
+template has an uncorrectable error, in which case the slice misses.
+
+Across the slices whose enable bit is set, the candidate with the highest
+priority wins; a tie goes to the lowest slice number. A disabled slice always
+misses. If no enabled slice hits, the descriptor misses.
+
+Slices are numbered column by column from west to east, north row first:
+slice ``s`` stands in column ``s/2``, in the north row for even ``s``.
+
+Rule entry
+----------
+
+A rule entry holds 240 data bits ``D``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``D``
+     - Field
+   * - 159:0
+     - masked key
+   * - 167:160
+     - priority, 255 highest
+   * - 168
+     - valid
+   * - 192:169
+     - SPI
+   * - 200:193
+     - SI
+   * - 206:201
+     - template index
+   * - 239:207
+     - spare, written as zero in this revision and covered by the code
+
+The entry is stored as two codewords of the code in `SEC-DED code`_: codeword
+A holds ``D[119:0]`` and codeword B holds ``D[239:120]``. Codeword A is in the
+way's 256x128 macro; codeword B is in its two 256x64 macros, bits 63:0 in the
+first and bits 127:64 in the second.
+
+Template entry
+--------------
+
+A template holds 720 data bits ``T`` in six codewords, codeword ``c`` holding
+``T[120c+119:120c]``. Codewords ``2k`` and ``2k+1`` form word ``k``, stored in
+template macro ``k`` (bits 127:0 and 255:128).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``T``
+     - Field
+   * - 639:0
+     - header image, byte ``k`` in ``T[639-8k:632-8k]``
+   * - 646:640
+     - length ``L`` in bytes, 74 or 78 in normal use, at most 80
+   * - 647
+     - VLAN flag: the image carries one 802.1Q tag
+   * - 719:648
+     - reserved, zero
+
+SEC-DED code
+------------
+
+Each codeword ``C`` is 128 bits: ``C[119:0]`` data, ``C[126:120]`` check bits
+``c[6:0]`` and ``C[127]`` overall parity. Data bit ``j`` has the column
+``v(j)``, the ``j``-th number, counted from 0, in the increasing sequence of
+the integers from 3 to 127 that are not powers of two. Check bit ``c[b]`` is
+the XOR of the data bits whose column has bit ``b`` set. ``C[127]`` is the XOR
+of ``C[126:0]``.
+
+On a read the syndrome ``s`` is the XOR of the stored check bits and those
+recomputed from the stored data, and ``p`` is the XOR of all 128 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``s``
+     - ``p``
+     - Outcome
+   * - 0
+     - 0
+     - no error
+   * - any
+     - 1
+     - single error, corrected: data bit ``j`` with ``v(j) = s`` is inverted;
+       a check or parity bit in error leaves the data as read
+   * - not 0
+     - 0
+     - uncorrectable
+
+Table writes
+------------
+
+Software writes a command through APB (`Registers`_): it fills the staging
+register, writes ``CMD`` with the slice, target and address, and writes 1 to
+``OP``. The ``OP`` access is held with ``apb_pready`` low until the core has
+finished the operation in every slice, and then ends with ``apb_pslverr`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CMD.target``
+     - Operation
+     - Words
+     - Staging bits used
+   * - 0
+     - rule, way 0, entry ``CMD.addr``
+     - 1
+     - 255:0, codeword A in 127:0, B in 255:128
+   * - 1
+     - rule, way 1, entry ``CMD.addr``
+     - 1
+     - as target 0
+   * - 2
+     - template ``CMD.addr[5:0]``
+     - 3
+     - 767:0, word ``k`` in ``256k+255:256k``
+   * - 3
+     - mask of slice ``CMD.slice``
+     - 1
+     - 159:0
+   * - 4
+     - Toeplitz secret of slice ``CMD.slice``
+     - 1
+     - 174:0
+   * - 5
+     - slice enables, ``CMD.slice`` ignored
+     - 1
+     - ``N-1:0``, bit ``s`` for slice ``s``
+   * - 6, 7
+     - none; the access ends at once with ``apb_pslverr``
+     - 0
+     -
+
+Unless ``CTRL.raw`` is set, the top replaces bits 127:120 of every codeword of
+a rule or template with the check and parity bits of its data. With
+``CTRL.raw`` set the staging bits are written as they are, so that tests can
+store errors.
+
+Each word takes one cycle with ``key_ready`` low, and the words of one
+operation take consecutive cycles. A descriptor accepted before the first of
+these cycles sees every table, mask, secret and enable as before the
+operation; one accepted after the last sees them as after it. A template is
+written to its three macros in one cycle, so no lookup sees part of one.
+
+Occupancy and insertion
+-----------------------
+
+A rule with masked key ``K`` can stand only at way 0 entry ``i0(K)`` or way 1
+entry ``i1(K)``, one rule an entry, so the 512 entries of a slice are slots.
+With keys that are arbitrary for the hash and the procedure below, the usable
+occupancy is 192 rules a slice (37.5% of the slots). At that load about one
+insert a slice fails on average, and 256 rules give about five failures
+(simulation of the procedure over 2,000 random rule sets, ``make occupancy``).
+A rule whose insert fails goes to another slice that holds the same mask.
+
+To insert rule ``R``:
+
+1. If way 0 entry ``i0(R)`` is free, write ``R`` there.
+2. Else if way 1 entry ``i1(R)`` is free, write ``R`` there.
+3. Else, for the occupant ``Q`` of way 0 entry ``i0(R)``, if way 1 entry
+   ``i1(Q)`` is free: write ``Q`` there first, then write ``R`` over way 0
+   entry ``i0(R)``. Likewise for the occupant of way 1 entry ``i1(R)``, moved
+   to way 0 entry ``i0``.
+4. Else the insert fails.
+
+During a move ``Q`` stands in both ways for a while; a lookup that hits both
+gets the same result. A rule is deleted by writing its entry with the valid
+bit clear. Software changes a slice's mask or secret only while the slice is
+disabled or holds no valid rule, because a rule stored under the old mask can
+hit a key under the new one.
+
+Registers
+---------
+
+Byte addresses on ``apb_paddr``. All registers are 32 bits; ``apb_pstrb``
+selects the bytes written of a read-write register. Reads complete in the
+access phase with no wait state. An access to an address not listed, and a
+write to a read-only register, end with ``apb_pslverr`` and change nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - APB reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 
+     - 31:16 0x5CC0, 15:8 revision (1), 7:0 N
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``raw``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 
+     - 0 core domain in reset, 1 operation open
+   * - 0x00C
+     - ``CMD``
+     - RW
+     - 0
+     - 2:0 ``slice``, 6:4 ``target``, 15:8 ``addr``
+   * - 0x010
+     - ``OP``
+     - WO
+     - 
+     - 1:0 operation: 1 commit, 2 snapshot, 3 clear error capture; reads 0
+   * - 0x040 + 4j, j = 0 to 23
+     - ``STAGE[j]``
+     - RW
+     - kept
+     - staging bits ``32j+31:32j``
+   * - 0x100
+     - ``HEADERS``
+     - RO
+     - 
+     - header beats, at the last snapshot
+   * - 0x104
+     - ``HITS``
+     - RO
+     - 
+     - header beats with ``hdr_len`` not 0, at the last snapshot
+   * - 0x108
+     - ``WORDS``
+     - RO
+     - 
+     - command words sent to the slices, at the last snapshot
+   * - 0x10C
+     - ``CORRECTED``
+     - RO
+     - 
+     - corrected-error events, at the last snapshot
+   * - 0x110
+     - ``UNCORRECTABLE``
+     - RO
+     - 
+     - uncorrectable-error events, at the last snapshot
+   * - 0x114
+     - ``ERRCAP``
+     - RO
+     - 
+     - first uncorrectable error since the last clear: 31 valid, 10:8
+       slice, 13:12 table (0 way 0, 1 way 1, 2 template), 7:0 entry
+   * - 0x118
+     - ``ENABLES``
+     - RO
+     - 
+     - slice enables, at the last snapshot
+
+The counters are 32 bits, count in the core domain and wrap. A snapshot
+copies them, ``ERRCAP`` and the enables in one core cycle; the copies read
+through APB are those of the last snapshot, zero after a core reset. The
+snapshot takes the counter values as they stand at the start of that cycle,
+so an event in the same cycle appears in the next snapshot.
+
+Each slice reports at most one event per lookup: an uncorrectable error if any
+of way 0, way 1 or the template read for that lookup has one, else a corrected
+error if any has one, naming the first such table in that order. The template
+is read, and can report, only when the slice has a rule hit. An event counts
+once, whichever slice wins.
+
+``OP`` values 1 to 3 are operations in the core domain. The access waits with
+``apb_pready`` low until the core acknowledges, and ends with ``apb_pslverr``
+if the core domain is in reset when the access starts or enters reset before
+it acknowledges. After a failed commit the addressed entry holds either its
+old or its new contents, whole, and software writes it again. ``OP`` value 0
+ends at once with ``apb_pslverr``. Because APB has one access outstanding, no
+other access can meet an open operation; the staging register and ``CMD`` are
+stable while the core reads them.
+
+Resets
+------
+
+``rst_n`` and ``apb_presetn`` are asynchronous inputs. Each is synchronized
+into its own domain and into the other one. Both clocks must run while either
+reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - every lookup in flight (no header beat is sent for it), ``key_ready``
+       (low), counters and their copies, ``ERRCAP``, slice enables (every
+       slice misses until software sets them), masks and secrets (zero), the
+       core side of an open operation (the ``OP`` access ends with
+       ``apb_pslverr``)
+     - SRAM contents, staging register, ``CTRL``, ``CMD``
+   * - ``apb_presetn``
+     - ``CTRL``, ``CMD``, the APB side of an open operation (no response is
+       given while in reset) and the core's copy of it, which is abandoned
+     - staging register, SRAM contents, every core-domain register; lookups
+       go on
+
+An abandoned or failed template commit leaves the template wholly old or
+wholly new, because its three macros are written in one cycle or not at all.
+
+Each reset must be held low for at least 4 cycles of ``apb_pclk`` (40 ns),
+the slower clock, which covers the two-stage synchronizers of both domains.
+
+After ``rst_n`` rises, ``key_ready`` rises within 5 ``clk`` cycles; a
+descriptor offered in the first cycle with ``key_ready`` high is accepted and
+looked up normally (with every slice disabled it misses). An APB access
+started while the APB domain is in reset, including the first cycle after
+``apb_presetn`` rises, waits with ``apb_pready`` low until the synchronized
+reset ends, at most 3 ``apb_pclk`` cycles after ``apb_presetn`` rises, and is
+then served.
+
+Port timing
+-----------
+
+The budgets of the Timing section of the specification count from the mean
+arrival of ``clk`` at the port registers, not from the ``clk`` pin: the
+block's insertion delay is stated by its timing view, and the chip balances
+the clocks of the parser and the packet editor to it. Port registers are
+within 30 ps of that mean arrival at every corner.
+
+Mask slice
+----------
+
+The slice ``scc_slice`` is hardened once and placed N times. Its inputs are
+registered next to their pins and its outputs come from flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - core clock; reset already synchronized to ``clk``
+   * - ``cmd_valid``
+     - in
+     - 1
+     - lookup, key in ``cmd_data[159:0]``
+   * - ``cmd_write``
+     - in
+     - 1
+     - write to this slice (never with ``cmd_valid``)
+   * - ``cmd_target``
+     - in
+     - 3
+     - 0 way 0, 1 way 1, 2 template, 3 mask, 4 secret
+   * - ``cmd_addr``
+     - in
+     - 8
+     - entry; for a template, 5:0 template and 7:6 word
+   * - ``cmd_data``
+     - in
+     - 256
+     - key or write word
+   * - ``cand_valid``
+     - out
+     - 1
+     - a lookup's result
+   * - ``cand_hit``
+     - out
+     - 1
+     - the slice hits
+   * - ``cand_priority``, ``cand_spi``, ``cand_si``
+     - out
+     - 8, 24, 8
+     - winning rule
+   * - ``cand_hdr``, ``cand_len``
+     - out
+     - 640, 7
+     - its template image and length
+   * - ``cand_flags``
+     - out
+     - 2
+     - 0 VLAN flag of the template, 1 zero in this revision
+   * - ``evt_corrected``, ``evt_uncorrectable``
+     - out
+     - 1 each
+     - the lookup's event
+   * - ``evt_table``, ``evt_addr``
+     - out
+     - 2, 8
+     - its table and entry
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 
+     - 1, 1, 8, 8
+     - eight chains
+
+A command at the slice's pins sampled at edge ``e`` gives its candidate and
+event from edge ``e+6``, sampled by the top at edge ``e+7``. While
+``cand_valid`` is low the other outputs have no meaning; while ``cand_hit``
+is low the candidate fields have none either.
+
+A rule write takes effect at edge ``e+2``, when the rule macros of the
+lookup sampled at ``e+1`` are addressed; a mask write at ``e+1`` and a secret
+write at ``e+2``, for the same reason. A template arrives as words 0, 1 and
+2 in three consecutive commands; the slice holds words 0 and 1 and writes all
+three macros with word 2, at edge ``e+4`` of word 2. Word 2 that does not
+follow words 0 and 1 of the same template in the two cycles before it writes
+nothing.
