@@ -121,8 +121,8 @@ Top-level ports
      - in, out
      - 80 each
      - north
-     - chains 0 to 63 pass through the slices (chain ``8s+c`` is chain
-       ``c`` of slice ``s``), chains 64 to 79 are the top's own
+     - ``8N+16`` chains, 80 for N = 8: chain ``8s+c`` is chain ``c`` of
+       slice ``s``, the last 16 are the top's own
 
 Descriptor
 ----------
@@ -437,7 +437,8 @@ write to a read-only register, end with ``apb_pslverr`` and change nothing.
      - ``ID``
      - RO
      - 
-     - 31:16 0x5CC0, 15:8 revision (1), 7:0 N
+     - 31:16 0x5CC0, 15:8 revision (1 in the base, 2 in the final drop),
+       7:0 N
    * - 0x004
      - ``CTRL``
      - RW
@@ -510,7 +511,12 @@ Each slice reports at most one event per lookup: an uncorrectable error if any
 of way 0, way 1 or the template read for that lookup has one, else a corrected
 error if any has one, naming the first such table in that order. The template
 is read, and can report, only when the slice has a rule hit. An event counts
-once, whichever slice wins.
+once, whichever slice wins, and a disabled slice still reports its errors.
+
+The copies read through APB change only during a snapshot or a core reset. A
+read that meets either returns the old or the new value of each register;
+software reads them after the snapshot has completed and while ``STATUS``
+bit 0 is clear.
 
 ``OP`` values 1 to 3 are operations in the core domain. The access waits with
 ``apb_pready`` low until the core acknowledges, and ends with ``apb_pslverr``
@@ -645,9 +651,13 @@ event from edge ``e+6``, sampled by the top at edge ``e+7``. While
 ``cand_valid`` is low the other outputs have no meaning; while ``cand_hit``
 is low the candidate fields have none either.
 
-A rule write takes effect at edge ``e+2``, when the rule macros of the
-lookup sampled at ``e+1`` are addressed; a mask write at ``e+1`` and a secret
-write at ``e+2``, for the same reason. A template arrives as words 0, 1 and
+A rule write reaches its way's macros at edge ``e+2``, a mask write takes
+effect at edge ``e+1`` and a secret write at edge ``e+2``. Each is the edge at
+which a lookup sampled at the same edge ``e`` would have used that table, so a
+lookup sampled before the write uses the old contents and one sampled after it
+the new.
+
+A template arrives as words 0, 1 and
 2 in three consecutive commands; the slice holds words 0 and 1 and writes all
 three macros with word 2, at edge ``e+4`` of word 2. Word 2 that does not
 follow words 0 and 1 of the same template in the two cycles before it writes

@@ -1,0 +1,132 @@
+Integration notes
+=================
+
+The service-chain classifier is delivered as one hard block, ``scc``, placed
+once in each pipe of the switch between the parser and the packet editor. It
+contains N placements of the mask slice ``scc_slice`` and is a 2:1
+rectangle, about 720 x 360 um at N = 8. The exact outline is recorded in the
+run records and carried by the LEF view. Signals are routed on M1 to M7, and
+M8 and M9 carry power only. The base revision and the final RTL drop have the
+same outline and pins.
+
+Ports
+-----
+
+Port widths, formats and the protocol of each interface are given in
+Interface, Top-level ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Connects to
+   * - west, level with the spine
+     - ``clk``, ``rst_n``, ``key_valid``, ``key_data``, ``key_ready``
+     - core clock and reset, parser
+   * - east, level with the spine
+     - ``hdr_valid``, ``hdr_data``, ``hdr_len``, ``hdr_tag``
+     - packet editor
+   * - north, above the channel nearest the centre
+     - ``apb_pclk``, ``apb_presetn``, ``apb_*``
+     - APB clock, reset and bus
+   * - north
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - test controller
+
+The header interface has no backpressure, and the editor must take a beat in
+any cycle. The latency from acceptance to the header is fixed and is given in
+Interface, Header interface. It stays within the bound of 17 cycles in both
+revisions.
+
+Clocks
+------
+
+``clk`` has a period of 943 ps. ``apb_pclk`` has a period of 10 ns and is
+asynchronous to ``clk``. In scan shift both run at 10 ns.
+
+The port budgets (Specification, Timing) count from the mean arrival of
+``clk`` at the port registers, not from the ``clk`` pin. The block's
+insertion delay from the pin to that mean arrival is stated in its timing
+view for each corner. The chip must balance the clocks of the parser and the
+packet editor to it, so that their registers and the block's port registers
+see the same edge. The port registers are held within 30 ps of the mean
+arrival (see Interface, Port timing).
+
+Resets
+------
+
+``rst_n`` and ``apb_presetn`` are asynchronous inputs and are synchronized
+inside the block. Both clocks must run while either reset is asserted. The
+minimum length of each reset and what a reset of one domain alone does are
+given in Interface, Resets. Note that a core reset leaves all slices
+disabled, so software must set the slice enables again before traffic can
+hit.
+
+Scan
+----
+
+The block has 80 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 63
+pass through the slices, eight a slice, and chains 64 to 79 are the top's
+(see Interface, Top-level ports, for the numbering). No chain crosses a clock
+domain or holds more than about 600 flops. Shift runs at 100 MHz with
+``scan_en`` high. ``test_mode`` holds the clock gates open.
+
+Power
+-----
+
+The supply pins of both rails are the M9 straps of the block's grid, with M8
+straps beneath them. The static IR-drop budget of 3% per rail is
+taken from the bump pads down, as 2.5% at the top and 0.5% inside each slice
+from its M5 supply pins.
+
+The analysis assumes bumps of both rails over the block at a pitch of 50 um,
+with 16 um pads. Each bump is modelled as feed points along the M9 straps
+under its pad, because a single point per bump overstates the drop at this
+power density. A bump map with a coarser pitch, or with pads off the M9
+straps, invalidates the result.
+
+For IR each 256x128 macro is taken as 6 mW and each 256x64 or 64x256 macro as
+4 mW, all read every cycle. This gives 40 mW a slice and 320 mW at N = 8
+before any logic. These macro figures are assumed for the analysis, not
+characterized, so the IR results are estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels under ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - merged layout of the block, slices and SRAM macros included
+   * - LEF
+     - abstract with outline, pins, supply pins and blockages
+   * - Liberty
+     - timing model for each corner (SS 0.63 V 100 C, FF) with the
+       insertion delay
+   * - netlist
+     - gate-level netlist of ``scc`` and ``scc_slice``
+   * - SPEF
+     - extracted parasitics
+   * - SDC
+     - constraints for the functional and scan shift modes
+
+The SRAM macros have typical timing views only and are derated by 10%, so
+the block's internal setup and hold results are estimates. No port path
+passes through a macro, so the port timing in the Liberty models does not
+rest on the SRAM views.
+
+Final RTL drop
+--------------
+
+The final drop adds symmetric service chains and changes no port. The
+outlines, the pin positions, the placement of the slices and of the SRAM
+macros, and the latency bound are frozen from the base revision, so the
+chip floorplan and the connections to the block stay as they are.
+Everything else is rebuilt, and all views are issued again. The insertion
+delay in the new timing view can differ from the base, and the clock
+balance of the parser and the editor must be checked against it.
