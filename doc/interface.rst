@@ -299,7 +299,8 @@ template macro ``k`` (bits 127:0 and 255:128).
    * - 639:0
      - header image, byte ``k`` in ``T[639-8k:632-8k]``
    * - 646:640
-     - length ``L`` in bytes, 74 or 78 in normal use, at most 80
+     - length ``L`` in bytes, 74 or 78 in normal use; software stores 1 to
+       80 only, because a hit with ``L`` = 0 cannot be told from a miss
    * - 647
      - VLAN flag: the image carries one 802.1Q tag
    * - 719:648
@@ -493,8 +494,9 @@ write to a read-only register, end with ``apb_pslverr`` and change nothing.
      - ``ERRCAP``
      - RO
      - 
-     - first uncorrectable error since the last clear: 31 valid, 10:8
-       slice, 13:12 table (0 way 0, 1 way 1, 2 template), 7:0 entry
+     - first uncorrectable error since the last clear, the lowest slice
+       number first within one cycle: 31 valid, 10:8 slice, 13:12 table
+       (0 way 0, 1 way 1, 2 template), 7:0 entry
    * - 0x118
      - ``ENABLES``
      - RO
