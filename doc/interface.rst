@@ -479,7 +479,8 @@ write to a read-only register, end with ``apb_pslverr`` and change nothing.
      - ``WORDS``
      - RO
      - 
-     - command words sent to the slices, at the last snapshot
+     - command words sent to the slices, at the last snapshot (a target 5
+       operation takes a bubble but sends no word)
    * - 0x10C
      - ``CORRECTED``
      - RO
@@ -525,7 +526,11 @@ bit 0 is clear.
 if the core domain is in reset when the access starts or enters reset before
 it acknowledges. After a failed commit the addressed entry holds either its
 old or its new contents, whole, and software writes it again. ``OP`` value 0
-ends at once with ``apb_pslverr``. Because APB has one access outstanding, no
+ends at once with ``apb_pslverr``. ``apb_pstrb`` is ignored on a write to
+``OP``. With N below 8, a commit to a slice number of N or above writes
+nothing and completes normally. A clear of the capture and a new
+uncorrectable error in the same core cycle leave the error captured.
+``ERRCAP`` reads 0 while bit 31 is clear. Because APB has one access outstanding, no
 other access can meet an open operation; the staging register and ``CMD`` are
 stable while the core reads them.
 
@@ -550,8 +555,10 @@ reset is asserted.
        ``apb_pslverr``)
      - SRAM contents, staging register, ``CTRL``, ``CMD``
    * - ``apb_presetn``
-     - ``CTRL``, ``CMD``, the APB side of an open operation (no response is
-       given while in reset) and the core's copy of it, which is abandoned
+     - ``CTRL``, ``CMD``, the APB side of an open operation and the core's
+       copy of it, which is abandoned; an access open when the reset is
+       asserted gets no response, and the master starts it again after the
+       reset
      - staging register, SRAM contents, every core-domain register; lookups
        go on
 
