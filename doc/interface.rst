@@ -412,6 +412,11 @@ To insert rule ``R``:
    to way 0 entry ``i0``.
 4. Else the insert fails.
 
+The SRAM contents are undefined after power-up and kept by every reset.
+Software writes every rule entry, with the valid bit clear where no rule
+stands, and every template a rule can name, before it enables a slice.
+Until then the slice can report error events from the unwritten entries.
+
 During a move ``Q`` stands in both ways for a while; a lookup that hits both
 gets the same result. A rule is deleted by writing its entry with the valid
 bit clear. Software changes a slice's mask or secret only while the slice is
@@ -658,7 +663,9 @@ registered next to their pins and its outputs come from flip-flops.
 A command at the slice's pins sampled at edge ``e`` gives its candidate and
 event from edge ``e+6``, sampled by the top at edge ``e+7``. While
 ``cand_valid`` is low the other outputs have no meaning; while ``cand_hit``
-is low the candidate fields have none either.
+is low the candidate fields have none either, and ``evt_table`` and
+``evt_addr`` have none while both event bits are low. A command with target
+5 to 7, or a template word numbered 3, writes nothing.
 
 A rule write reaches its way's macros at edge ``e+2``, a mask write takes
 effect at edge ``e+1`` and a secret write at edge ``e+2``. Each is the edge at

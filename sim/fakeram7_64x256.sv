@@ -1,0 +1,26 @@
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0] addr_in,
+  input  logic we_in,
+  input  logic [255:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [255:0] mem [64];
+
+  // an unknown write enable or address spoils the whole array, as in the kit's models
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
+        for (int word = 0; word < 64; word++) begin
+          mem[word] <= 'x;
+        end
+      end else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
