@@ -1,0 +1,186 @@
+set flow_lib_dir [file dirname [info script]]
+
+proc fail {message} {
+  puts stderr "flow: $message"
+  error $message
+}
+
+# libraries
+proc read_physical_libraries {} {
+  read_lef $::tech_lef
+  foreach lef [cell_lefs] { read_lef $lef }
+  foreach lef [macro_lefs] { read_lef $lef }
+}
+
+proc read_timing_libraries {} {
+  source [file join $::flow_lib_dir corners.tcl]
+}
+
+# constraints
+# A constraint that names nothing only warns, so the whole read is captured and any warning fails the stage.
+proc read_constraints {sdc} {
+  tee -quiet -variable messages [list read_sdc $sdc]
+  set faults [lsearch -all -inline -regexp [split $messages "\n"] {WARNING|ERROR}]
+  foreach line $faults { puts stderr $line }
+  if {[llength $faults]} { fail "$sdc: [llength $faults] constraint faults" }
+}
+
+proc set_wire_estimates {} {
+  source [file join $::platform_dir setRC.tcl]
+}
+
+# stage database and def
+proc save_stage {stage} {
+  file mkdir $::build_dir
+  write_db [file join $::build_dir $stage.odb]
+  write_def [file join $::build_dir $stage.def]
+}
+
+proc load_stage {stage} {
+  read_db [file join $::build_dir $stage.odb]
+  read_timing_libraries
+}
+
+proc report_file {name} {
+  set folder [file join $::build_dir reports]
+  file mkdir $folder
+  file join $folder $name
+}
+
+# geometry
+proc microns {dbu} { expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+
+proc block {} { [[ord::get_db] getChip] getBlock }
+
+proc macro_instances {} {
+  lmap inst [[block] getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }
+}
+
+# standard-cell area, taps and fillers left out
+proc is_logic_cell {master} {
+  if {[$master isBlock]} { return 0 }
+  expr {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL}}
+}
+
+proc master_area {master} {
+  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[is_logic_cell $master]} { set area [expr {$area + [master_area $master]}] }
+  }
+  return $area
+}
+
+proc macro_area {} {
+  set area 0.0
+  foreach inst [macro_instances] { set area [expr {$area + [master_area [$inst getMaster]]}] }
+  return $area
+}
+
+proc core_area {} {
+  set core [[block] getCoreArea]
+  expr {[microns [$core dx]] * [microns [$core dy]]}
+}
+
+# utilization is the standard-cell area over the core less the macros
+proc utilization {} {
+  expr {[cell_area] / ([core_area] - [macro_area])}
+}
+
+proc report_utilization {} {
+  set lines {}
+  lappend lines [format "core area       %10.1f um2" [core_area]]
+  lappend lines [format "macro area      %10.1f um2" [macro_area]]
+  lappend lines [format "cell area       %10.1f um2" [cell_area]]
+  lappend lines [format "utilization     %10.1f %%" [expr {100 * [utilization]}]]
+  set counts [dict create logic 0 flops 0 slvt 0 physical 0 macros 0]
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      dict incr counts macros
+    } elseif {![is_logic_cell $master]} {
+      dict incr counts physical
+    } else {
+      dict incr counts logic
+      if {[$master isSequential] && ![string match ICG* $name]} { dict incr counts flops }
+      if {[string match *_SL $name]} { dict incr counts slvt }
+    }
+  }
+  lappend lines [format "logic cells     %10d" [dict get $counts logic]]
+  lappend lines [format "flip-flops      %10d" [dict get $counts flops]]
+  lappend lines [format "slvt cells      %10d (%.1f %%)" [dict get $counts slvt] \
+    [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts logic])}]]
+  lappend lines [format "tap and filler  %10d" [dict get $counts physical]]
+  lappend lines [format "macros          %10d" [dict get $counts macros]]
+  return [join $lines "\n"]
+}
+
+proc write_report {name text} {
+  set channel [open [report_file $name] w]
+  puts $channel $text
+  close $channel
+  puts $text
+}
+
+# stage checks
+proc check_constrained {} {
+  tee -quiet -variable messages {check_setup -verbose}
+  set text [string trim $messages]
+  if {$text ne ""} {
+    puts stderr $text
+    fail "timing setup is incomplete"
+  }
+}
+
+proc check_macros {} {
+  set die [[block] getDieArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set placed {}
+  foreach inst [macro_instances] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "$name is not fixed" }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      fail "$name lies outside the die"
+    }
+    lassign [$inst getOrigin] x y
+    if {$grid > 0 && ($x % $grid || $y % $grid)} { fail "$name is off the manufacturing grid" }
+    foreach other $placed {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        fail "$name overlaps [$other getName]"
+      }
+    }
+    lappend placed $inst
+  }
+}
+
+# every supply pin of every instance on a supply net of its own kind
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr open
+        if {$open <= 20} { puts stderr "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+      }
+    }
+  }
+  if {$open} { fail "$open supply pins are not connected" }
+}
+
+proc check_supplies {args} {
+  check_supply_pins
+  foreach net {VDD VSS} { check_power_grid -net $net {*}$args }
+}

@@ -1,0 +1,64 @@
+source flow/lib/platform.tcl
+source flow/lib/common.tcl
+
+set design scc_slice
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/scc_slice"}]
+set netlist [file join $build_dir synth scc_slice.v]
+set sdc_func flow/scc_slice/func.sdc
+
+# outline
+# The outline is a 1.5:1 rectangle at 50% utilization of the netlist with its scan flops. Until the
+# outline is frozen it is derived from the netlist; once frozen, outline holds the die's width and height.
+set outline {}
+set floorplan_aspect 1.5
+set target_utilization 0.50
+set core_margin 1.08
+set outline_step 1.08
+
+# routing
+set routing_layer_min M2
+set routing_layer_max M5
+set pin_layer M5
+set pin_width 0.024
+set pin_length 0.168
+
+# power grid
+set strap_layer M5
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# macro row
+# The macros stand upright against the north edge with their pins facing a channel. From west to
+# east: way 0 wide | channel 0 | way 0 narrow pair, way 1 narrow pair | channel 1 | way 1 wide,
+# template pair | channel 2 | third template. MY turns the pins to the east.
+set macro_row {
+  way0_wide     {fakeram_256x128 g_way*0*.way.ram_a.ram MY}
+  channel0      {}
+  way0_narrow   {fakeram_256x64 g_way*0*.way.ram_b_*.ram R0}
+  way1_narrow   {fakeram_256x64 g_way*1*.way.ram_b_*.ram MY}
+  channel1      {}
+  way1_wide     {fakeram_256x128 g_way*1*.way.ram_a.ram R0}
+  template_pair {fakeram7_64x256 {templates.g_ram*0*.ram.ram templates.g_ram*1*.ram.ram} MY}
+  channel2      {}
+  template_last {fakeram7_64x256 templates.g_ram*2*.ram.ram R0}
+}
+
+# wires that leave each channel's mouth, for the split of the free width
+set channel_wires {channel0 470 channel1 470 channel2 1000}
+set macro_keepout 1.08
+
+# placement
+set place_density 0.62
+
+# pins, all on the south edge
+set command_pins {clk rst_n cmd_valid cmd_write cmd_target* cmd_addr* cmd_data* scan_en test_mode scan_in* scan_out*}
+set command_span 0.4
+set candidate_middle {cand_valid cand_hit cand_priority* evt_* cand_spi* cand_si* cand_len* cand_flags*}
+
+# scan: eight chains on the core clock; rst_n arrives synchronized, so no input is asynchronous
+set scan_chain_ports {clk {0 7}}
+set scan_chain_max 600
+set async_inputs {}
