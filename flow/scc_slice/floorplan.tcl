@@ -105,10 +105,10 @@ dict for {slot entry} $macro_row {
 write_report channels.rpt [join $channel_text "\n"]
 
 # pins
-# Every signal pin is on the south edge. Candidate pins spread over the whole width so that each
-# bus enters the top's merge over the slice's full edge; the merge select (valid, hit, priority)
-# stands in the middle. Command, clock and scan pins sit in the middle span. Tracks under the
-# supply straps are skipped.
+# Every signal pin is on the south edge. The candidate bus leaves from beneath the template macros,
+# where it is built, because the strip under the rule macros has room for only a few hundred wires
+# running east to west. Command, clock and scan pins sit beneath the rule macros, whose compare logic
+# takes the key. Tracks under the supply straps are skipped.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -163,13 +163,15 @@ proc spread_pins {names left right} {
   }
 }
 
-set middle [expr {($core_left + $core_right) / 2}]
-set half_span [expr {$command_span * ($core_right - $core_left) / 2}]
-spread_pins [port_names $command_pins] [expr {$middle - $half_span}] [expr {$middle + $half_span}]
+set template_left [tcl::mathfunc::min {*}[lmap inst [macro_instances] {
+  if {[[$inst getMaster] getName] ne $template_master} continue
+  microns [lindex [$inst getOrigin] 0]
+}]]
+spread_pins [port_names $command_pins] [expr {$core_left + $command_margin}] [expr {$template_left - $command_margin}]
 
 set header [bit_order [port_names cand_hdr*]]
 set candidate_order [concat [lrange $header 0 319] [port_names $candidate_middle] [lrange $header 320 end]]
-spread_pins $candidate_order $core_left $core_right
+spread_pins $candidate_order $template_left $core_right
 
 set unplaced [lmap bterm [[block] getBTerms] { if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { $bterm getName } else continue }]
 if {[llength $unplaced]} { fail "pins left unplaced: [lrange $unplaced 0 9]" }

@@ -9,7 +9,8 @@ set sdc_func flow/scc_slice/func.sdc
 # outline
 # The outline is a 1.5:1 rectangle at 50% utilization of the netlist with its scan flops. Until the
 # outline is frozen it is derived from the netlist; once frozen, outline holds the die's width and height.
-set outline {}
+# SLICE_OUTLINE (die width and height) overrides the derived outline for a routability study.
+set outline [expr {[info exists ::env(SLICE_OUTLINE)] ? $::env(SLICE_OUTLINE) : {}}]
 set floorplan_aspect 1.5
 set target_utilization 0.50
 set core_margin 1.08
@@ -55,7 +56,8 @@ set place_density 0.62
 
 # pins, all on the south edge
 set command_pins {clk rst_n cmd_valid cmd_write cmd_target* cmd_addr* cmd_data* scan_en test_mode scan_in* scan_out*}
-set command_span 0.4
+set command_margin 2.0
+set template_master fakeram7_64x256
 set candidate_middle {cand_valid cand_hit cand_priority* evt_* cand_spi* cand_si* cand_len* cand_flags*}
 
 # scan: eight chains on the core clock; rst_n arrives synchronized, so no input is asynchronous
