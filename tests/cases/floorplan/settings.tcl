@@ -1,0 +1,4 @@
+source flow/scc/setup.tcl
+
+# the case holds no flops
+set scan_chain_ports {}
