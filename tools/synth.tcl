@@ -23,7 +23,12 @@ set_register_policy keep
 set_keep_registers
 set_tie_cells -high $tie_high -low $tie_low -per_port
 
-read_rtl -top $top {*}$sources
+# hardened partitions stand as black boxes at the level above them
+set blackboxes {}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+  foreach module $::env(SYNTH_BLACKBOX) { lappend blackboxes -blackbox $module }
+}
+read_rtl -top $top {*}$blackboxes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages [file join $out_dir stages]
