@@ -4,7 +4,8 @@ Design review
 The design plan, kept as the Specification, was reviewed twice against the
 requirements by reviewers who had no part in it, and each case below is one
 that they worked through to a failure (DR from the first review, R2 from the
-second).
+second). Changes made after the first placement of the slice were reviewed the
+same way (R3).
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +144,49 @@ second).
        Slices are numbered column by column, so that the first-input
        preference of each merge gives that result (Interface, Lookup).
      - bench run priority
+   * - R3-1
+     - The slice's single macro row does not route at 50% utilization. Each
+       rule channel's mouth must pass about 480 wires (write data, key,
+       address, results) and the template channel at least 704, against
+       about 1,130 vertical tracks in the 23.2 um that the macros leave. The
+       plan's own 470, 470 and 1,000 wires over 32 um already exceeded the
+       48.6 tracks per um of M3 and M5.
+     - high
+     - None at the required outline: three arrangements overflow (runs slice
+       placement 01 to 03). The 50% target is listed as missed, and the
+       outline is set at RTL freeze to the smallest 1.5:1 outline that
+       routes.
+     - runs slice placement 01, 02 and 03 and the outline study
+   * - R3-2
+     - With the candidate pins beneath the template macros and the command
+       pins beneath the rule macros, the template write data and the rule
+       fields cross beneath the template pair, a 10.1 um strip holding about
+       210 M4 tracks, for about 330 wires.
+     - medium
+     - The template pair moves to the east edge and the third template west
+       of channel 2, so the crossing runs beneath the third template (run
+       slice placement 03).
+     - run slice placement 03
+   * - R3-3
+     - The key compare moved into cycle 6 as two flags per codeword (no key
+       bit differs, or exactly one differs and the codeword with the lookup
+       key has a zero syndrome). The review showed by algebra and by an
+       exhaustive model of every error pattern up to two bits that the hit
+       equals correct-then-compare, and that a key one bit away from an
+       error-free entry never hits.
+     - none
+     - No change.
+     - bench runs ecc and vectors
+   * - R3-4
+     - The plan chooses N by the total nearest 183,000 cells. With the top
+       at 22,598 cells, 51% over its estimate, N = 7 comes nearer than N = 8,
+       and hold repair can move the choice again.
+     - medium
+     - N = 8, from the 72 macros and 8 slices of the requirements, recorded
+       with the counts in the sizing record, to be confirmed with the
+       customer.
+     - run record Sizing and the number of slices
+
 
 The first review also corrected the header output budget to 519 ps less the
 28 ps setup uncertainty. It found sound the entry widths and the SEC-DED

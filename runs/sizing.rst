@@ -1,0 +1,40 @@
+Sizing and the number of slices
+===============================
+
+Cell counts come from the first synthesis of both levels and the first slice
+placement (runs slice placement 01 and 02).
+
+==================================  ==========  =========
+figure                              slice       top
+==================================  ==========  =========
+estimate of the requirements        21,000      15,000
+cells after synthesis               17,785      22,598
+flip-flops                          3,617       8,694
+cells after placement               20,904      not placed
+hold buffers (estimate, ideal       754
+clocks, one repair run)
+==================================  ==========  =========
+
+The slice lands within 4% of its estimate once hold buffers are counted. The
+top is 51% over its estimate: the seven merge registers of about 690 bits
+hold 4,823 of its 8,694 flops.
+
+=====  =================  ===========================
+N      placed cells       against 183,000
+=====  =================  ===========================
+6      about 151,400      -31,600
+7      about 174,500      -8,500
+8      about 196,200      +13,200
+=====  =================  ===========================
+
+Totals take 21,700 cells a slice and the top at its synthesis count (about
+1,400 fewer for N = 6); the top's placement growth is not yet measured.
+
+N = 8 is chosen. The requirements give the size as about 183,000 placed cells
+and 72 SRAM macros, which is 8 x 21,000 + 15,000 cells and 8 x 9 macros, and
+plan 8 mask slices; N = 7 comes nearer the cell figure only because the top
+is larger than estimated, and it would give 63 macros and one mask shape
+fewer. The choice rests on the macro count and the planned N, not on the
+nearest cell total, and is to be confirmed with the customer. The hold
+estimate is low against about 1,050 hold-critical macro input nets; the
+count is taken again after hold repair at the fast corner.
