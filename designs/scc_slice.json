@@ -64,7 +64,9 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min",
-      "+test=apb_errors"
+      "+test=apb_errors",
+      "+test=tables",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -92,11 +92,6 @@ class Generator:
     # table set-up
     def setup(self):
         for number in range(m.SLICES):
-            for way in (m.WAY0, m.WAY1):
-                for entry in range(m.ENTRIES):
-                    self.ops.append(Op(number, way, entry, 0))
-
-        for number in range(m.SLICES):
             secret = self.random.getrandbits(m.SECRET_BITS)
             self.tables.append(m.slice_table(MASKS[number], secret))
             self.ops.append(Op(number, 3, 0, MASKS[number]))

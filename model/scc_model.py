@@ -327,8 +327,10 @@ class Classifier:
             unit.secret = stage & ((1 << SECRET_BITS) - 1)
         else:
             self.enables = stage & ((1 << len(self.slices)) - 1)
+        # an enable write takes a bubble but sends no word to the slices
         words = TARGET_WORDS[target]
-        self.counters["words"] += words
+        if target != 5:
+            self.counters["words"] += words
         return words
 
     def lookup(self, key_data):

@@ -55,17 +55,25 @@ package scc_pkg;
     end
   endfunction
 
-  function automatic logic [6:0] ecc_hamming(input logic [119:0] data);
-    logic [6:0] check;
+  function automatic logic [6:0][119:0] ecc_taps();
+    logic [6:0][119:0] taps;
     logic [6:0] column;
-    check = '0;
     for (int j = 0; j < 120; j++) begin
       column = ecc_column(j);
       for (int b = 0; b < 7; b++) begin
-        if (column[b]) begin
-          check[b] = check[b] ^ data[j];
-        end
+        taps[b][j] = column[b];
       end
+    end
+    return taps;
+  endfunction
+
+  // data bits that feed each check bit, fixed at elaboration
+  localparam logic [6:0][119:0] ECC_TAPS = ecc_taps();
+
+  function automatic logic [6:0] ecc_hamming(input logic [119:0] data);
+    logic [6:0] check;
+    for (int b = 0; b < 7; b++) begin
+      check[b] = ^(data & ECC_TAPS[b]);
     end
     return check;
   endfunction

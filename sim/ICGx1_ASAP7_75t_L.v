@@ -8,7 +8,7 @@ module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
 
   always @(CLK or ENA or SE) begin
     if (!CLK) begin
-      enable_latch <= ENA | SE;
+      enable_latch = ENA | SE;
     end
   end
 

@@ -296,7 +296,7 @@ class CommandTest(unittest.TestCase):
         model = m.Classifier()
         self.assertEqual([model.apply_op(3, target, 0, 1) for target in range(8)],
                          [1, 1, 3, 1, 1, 1, 0, 0])
-        self.assertEqual(model.counters["words"], 8)
+        self.assertEqual(model.counters["words"], 7)
 
     def test_core_reset_keeps_tables(self):
         bench = Bench()
