@@ -14,15 +14,22 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
 FORCE:
 
+# BUILD moves every database out of build/, for a study beside the main run
+BUILD ?= build
+
 # layout stage: design, stage, previous database or netlist, further inputs
 define layout_stage
-build/$(1)/$(2).sum: $(3) flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_LIB) $(wildcard flow/$(1)/*.sdc) $(4)
-build/$(1)/$(2).odb: build/$(1)/$(2).sum
-	$$(call layout,flow/$(1)/$(2).tcl,build/$(1)/logs/$(2).log)
+$(BUILD)/$(1)/$(2).sum: $(3) flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_LIB) $(wildcard flow/$(1)/*.sdc) $(4)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+	$$(call layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
 endef
 
+# platform files, as flow/lib/platform.tcl names them
+platform = $(shell echo 'source flow/lib/platform.tcl; puts [$(1)]' | tclsh)
+
 # mask slice
-SLICE := build/scc_slice
+SLICE := $(BUILD)/scc_slice
+$(SLICE)/%: export BUILD_DIR = $(SLICE)
 SLICE_RTL := rtl/scc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 
 $(SLICE)/synth.sum: $(SLICE_RTL) tools/synth.tcl flow/lib/platform.tcl $(wildcard flow/scc_slice/*.sdc)
@@ -30,9 +37,29 @@ $(SLICE)/synth/scc_slice.v: $(SLICE)/synth.sum
 	$(call synthesize,scc_slice,$@,flow/scc_slice/func.sdc,$(SLICE_RTL))
 
 $(eval $(call layout_stage,scc_slice,floorplan,$(SLICE)/synth/scc_slice.v,flow/scc_slice/pdn.tcl $(wildcard flow/scan/swap.tcl)))
-$(eval $(call layout_stage,scc_slice,place,$(SLICE)/floorplan.odb,$(wildcard flow/scan/stitch.tcl)))
+$(eval $(call layout_stage,scc_slice,place,$(SLICE)/floorplan.odb,flow/scc_slice/regions.tcl $(wildcard flow/scan/stitch.tcl)))
 $(eval $(call layout_stage,scc_slice,cts,$(SLICE)/place.odb,))
 $(eval $(call layout_stage,scc_slice,route,$(SLICE)/cts.odb,))
+$(eval $(call layout_stage,scc_slice,final,$(SLICE)/route.odb,))
+
+# gds: cell layouts merged under the final def; the sram macros stay as abstracts
+$(SLICE)/scc_slice.gds: $(SLICE)/final.odb flow/lib/stream.py flow/lib/platform.tcl
+	klayout -zz -r flow/lib/stream.py -rd def_file=$(SLICE)/final.def -rd gds_out=$@ -rd top=scc_slice \
+	  -rd "lef_files=$(call platform,concat [list $$tech_lef] [cell_lefs] [macro_lefs])" \
+	  -rd "cell_gds=$(call platform,cell_gds)" -rd "layer_tech=$(call platform,set layer_tech)" \
+	  > $(SLICE)/logs/stream.log 2>&1 || { tail -n 20 $(SLICE)/logs/stream.log; exit 1; }
+
+# views for the top, one corner a session; the abstract comes with the slow view
+SLICE_VIEW_CORNERS := slow fast typical
+$(SLICE)/views.sum: $(SLICE)/final.odb flow/scc_slice/views.tcl flow/scc_slice/setup.tcl $(FLOW_LIB) $(wildcard flow/scc_slice/*.sdc)
+
+define slice_view
+$(SLICE)/views/scc_slice_$(1).lib: export VIEW_CORNER = $(1)
+$(SLICE)/views/scc_slice_$(1).lib: $(SLICE)/views.sum
+	$$(call layout,flow/scc_slice/views.tcl,$(SLICE)/logs/views_$(1).log)
+endef
+$(foreach corner,$(SLICE_VIEW_CORNERS),$(eval $(call slice_view,$(corner))))
+$(SLICE)/views/scc_slice.lef: $(SLICE)/views/scc_slice_slow.lib
 
 # pictures from the stage's def, a layout and a wire demand map
 $(SLICE)/%.png: $(SLICE)/%.odb flow/lib/picture.tcl flow/lib/platform.tcl
@@ -44,9 +71,9 @@ synth-slice: $(SLICE)/synth/scc_slice.v
 floorplan-slice: $(SLICE)/floorplan.odb $(SLICE)/floorplan.png
 place-slice: $(SLICE)/place.odb $(SLICE)/place.png
 cts-slice: $(SLICE)/cts.odb
-route-slice: $(SLICE)/route.odb
+route-slice: $(SLICE)/final.odb $(SLICE)/route.png
 gds-slice: $(SLICE)/scc_slice.gds
-views-slice: $(SLICE)/views/scc_slice.lef $(SLICE)/views/scc_slice_slow.lib $(SLICE)/views/scc_slice_fast.lib
+views-slice: $(SLICE)/views/scc_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE)/views/scc_slice_$(corner).lib)
 slice: place-slice
 
 # top, which reads the slice's views
@@ -56,3 +83,6 @@ top: views-slice
 .PHONY: clean-slice
 clean-slice:
 	rm -rf $(SLICE)
+
+# top level and checks
+include $(sort $(wildcard mk/*.mk))

@@ -31,6 +31,13 @@ proc cell_libs {corner} {
   return $libs
 }
 
+# cell layouts and the layer map for the gds merge
+proc cell_gds {} {
+  global platform_dir vt_flavours vt_suffix
+  lmap vt $vt_flavours { file join $platform_dir gds asap7sc7p5t_28_[dict get $vt_suffix $vt]_220121a.gds }
+}
+set layer_tech [file join $platform_dir KLayout asap7.lyt]
+
 # sram macros have one typical view, used at every corner
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
 proc macro_lefs {} { lmap name $::macro_masters { file join $::lef_dir $name.lef } }
@@ -40,7 +47,16 @@ proc macro_libs {} { lmap name $::macro_masters { file join $::lib_dir $name.lib
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# every flavour's own fill, since a row takes the implant of the cells beside the gap
+set filler_cells {}
+foreach vt $vt_flavours {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${name}_ASAP7_75t_[dict get $vt_suffix $vt]
+  }
+}
+
+# parasitic extraction rules
+set rc_rules [file join $platform_dir rcx_patterns.rules]
 
 # cells kept out of mapping
 # The x1p and xp sizes crowd the pins, and DFFHQx4 and the other plain flops have no scan twin.

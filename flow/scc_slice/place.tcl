@@ -4,7 +4,10 @@ load_stage floorplan
 read_constraints $sdc_func
 set_wire_estimates
 set_dont_use $layout_dont_use
-set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $routing_layer_min-$routing_layer_max
+set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
+
+# channel fences
+if {$channel_fences} { source flow/scc_slice/regions.tcl }
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density

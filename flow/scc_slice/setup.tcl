@@ -17,8 +17,11 @@ set core_margin 1.08
 set outline_step 1.08
 
 # routing
-set routing_layer_min M2
+# M1 is open to signal routes because the channels between the macros are short of vertical tracks.
+set routing_layer_min M1
 set routing_layer_max M5
+set clock_layer_min M3
+set overflow_limit 10
 set pin_layer M5
 set pin_width 0.024
 set pin_length 0.168
@@ -47,12 +50,33 @@ set macro_row {
   template_last {fakeram7_64x256 templates.g_ram*2*.ram.ram R0}
 }
 
-# wires that leave each channel's mouth, for the split of the free width
-set channel_wires {channel0 470 channel1 470 channel2 1000}
+# wires that leave each channel's mouth, counted on a placement with the ways fenced, for the split
+# of the free width
+set channel_wires {channel0 500 channel1 570 channel2 1020}
 set macro_keepout 1.08
 
 # placement
+# Fences keep each way's logic in its own channel. They cut the wires between channels in the larger
+# study outlines but cost about 400 ps at the required outline, where the channels are too narrow for
+# the logic, so they are off unless SLICE_FENCES is 1.
 set place_density 0.62
+set channel_fences [expr {[info exists ::env(SLICE_FENCES)] ? $::env(SLICE_FENCES) : 0}]
+
+# clock tree
+set macro_clock_pin clk
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_lead 120
+set hold_buffer_percent 60
+
+# timing repair, in ps
+# Hold is repaired with a margin because flat timing at the top reads hold inside the slice a few ps worse.
+set setup_margin 10
+set hold_margin 10
 
 # pins, all on the south edge
 set command_pins {clk rst_n cmd_valid cmd_write cmd_target* cmd_addr* cmd_data* scan_en test_mode scan_in* scan_out*}
