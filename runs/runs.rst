@@ -1,0 +1,111 @@
+Runs
+====
+
+One row a run that decided something. Figures are at the slow corner for
+setup and the fast corner for hold, with estimated wires and ideal clocks
+unless the stage is later. Every SRAM figure rests on typical-only macro
+views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - slice placement 01
+     - slice
+     - global route
+     - -192.8
+     - -890.4
+     - -13.9
+     - 45,186
+     - not routed
+     - 2,983
+     - slice-place-01
+   * - slice placement 02
+     - slice
+     - global route
+     - +23.1
+     - 0.0
+     - -14.2
+     - 20,784
+     - not routed
+     - 2,983
+     - slice-place-02
+   * - outline 165.24 x 110.16
+     - slice
+     - global route
+     - +94.3
+     - 0.0
+     - -14.1
+     - 7,272
+     - not routed
+     - 2,983
+     - slice-place-02
+   * - outline 173.34 x 115.56
+     - slice
+     - global route
+     - +92.0
+     - 0.0
+     - -14.4
+     - 2,673
+     - not routed
+     - 2,983
+     - slice-place-02
+   * - outline 181.44 x 120.96
+     - slice
+     - global route
+     - +44.1
+     - 0.0
+     - -14.3
+     - 538
+     - not routed
+     - 2,983
+     - slice-place-02
+   * - slice placement 03
+     - slice
+     - global route
+     - -103.8
+     - -750.8
+     - -14.4
+     - 10,127
+     - not routed
+     - 2,983
+     - slice-place-03
+   * - slice routing study, 178.2 x 118.8
+     - slice
+     - final, extracted
+     - -262.8
+     - -503.4
+     - +10.4
+     - 0
+     - 20
+     - 24,862 cells, 34.7%
+     - slice-route-study
+   * - default flow, required outline
+     - slice
+     - global route
+     - +26.0
+     - 0.0
+     - -14.3
+     - 17,600
+     - not routed
+     - 2,983
+     - slice-route-study
+   * - top placement, stand-in slice view
+     - top
+     - global route
+     - -71.5
+     - -1,840
+     - +6.6
+     - 0
+     - not routed
+     - 3,965 (synthesis)
+     - top-place-01
