@@ -109,3 +109,13 @@ views and is an estimate.
      - not routed
      - 3,965 (synthesis)
      - top-place-01
+   * - top placement, real slice views
+     - top
+     - global route
+     - -157.5
+     - -11,959
+     - +8.9
+     - 0
+     - not routed
+     - 3,965 (synthesis)
+     - top-place-02

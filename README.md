@@ -1,0 +1,86 @@
+# Corydon-SCC service-chain classifier
+
+The service-chain classifier serves one pipe of a chain-ingress switch. It
+takes one packet descriptor per core cycle, looks its 160-bit key up in eight
+mask slices, each a two-way hash table of SEC-DED protected rules in SRAM,
+merges the eight candidates by priority and returns the complete outer
+header (Ethernet, optional VLAN, IPv4, UDP, VXLAN-GPE and NSH MD Type 1) with
+the rule's service path, lengths, checksum and flow-hash source port. It is
+built on ASAP7 for 943 ps (1.06 GHz) as a top level `scc` and a hardened mask
+slice `scc_slice` placed eight times, with 72 SRAM macros.
+
+![Slice at the required outline after placement](doc/images/scc_slice_place.png)
+
+The slice at 158.76 x 105.84 um after placement (run slice placement 02): the
+rule macros and templates stand in one row against the north edge, the
+register strip and all pins lie along the south edge that faces the top's
+spine.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| throughput | 1000 lookups per kilocycle less writes | 1000 | bench run workload |
+| latency, key accepted to header | at most 17 cycles | 14 | every bench run |
+| testbench, 12 runs | pass | pass, 21 s in Verilator | `signoff --only bench` |
+| coverage of lines and branches | 90% | pass | `signoff --only coverage` |
+| mutants | 26 of 30 and 14 of 20 | pass, 7 survivors | `signoff --only mutants` |
+| slice setup slack at placement, slow corner | within 5% of 943 ps | +26.0 ps | default flow, required outline |
+| slice utilization (scan netlist) | 50% | 49.4% | slice placement 02 |
+| slice routability at that outline | no overflow | 17,600 overflow | slice routing study |
+| smallest routable slice outline | 1.5:1 | 178.2 x 118.8 um (28.7%) | slice routing study |
+| slice routed at 178.2 x 118.8 um | signoff | -262.8 ps on one net, 20 router violations | slice routing study |
+| top outline | 2:1, channels at most 12 um | 670.68 x 335.34 um, 11.88 um | top placement 01 |
+| top setup slack at placement, slow corner | within 5% of 943 ps | -157.5 ps (real slice views) | top placement 02 |
+| SLVT share | at most 28% of cells | 2.6% (routed slice study) | slice routing study |
+| cells, N = 8 | about 183,000 | about 221,800 (estimate) | sizing record |
+
+Every figure that involves an SRAM rests on the typical-only macro views and
+is an estimate. Figures come from commit `see the last line`.
+
+## Status
+
+Signed off: nothing. No level has had a whole `signoff` run yet.
+
+Done:
+
+- specification, interface, design review and integration notes (`doc/`);
+- reference model with its unit tests and lookup vectors (`model/`,
+  `tests/`);
+- RTL of both levels at full size (`rtl/`), with the bench passing all
+  twelve runs and the coverage and mutant bars;
+- constraints by mode for both levels, synthesis, floorplans, power grids,
+  placement, scan swap and stitch, clock tree, routing, GDS and view stages
+  of the slice;
+- the choice N = 8 (`runs/sizing.rst`).
+
+Open:
+
+- the slice does not route at the required 50% utilization with the planned
+  macro row (`runs/slice-place-01.rst` to `runs/slice-route-study.rst`); the
+  outline is to be decided at RTL freeze;
+- the top's placed timing with real slice views misses by 157.5 ps, on the
+  pass-through scan ports, the final merge and the counters
+  (`runs/top-place-02.rst`);
+- the top's clock tree, routing and GDS; whole sign-off runs at both levels;
+  flat timing across the hierarchy; the hand-off views of the top;
+- the final RTL drop.
+
+Open items of the sign-off command are listed in `signoff/pending`.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs the model
+tests, the bench with mutants at both levels, the slice through global
+placement with its stage checks, the equivalence check of the placed slice
+netlist, `signoff run --early` on both levels and the floorplan, utilization
+and Vt checks.
+
+Other targets: `make place-slice`, `make route-slice gds-slice views-slice`,
+`make synth-top`, `make place-top`. `BUILD=<folder>` moves every output out
+of `build/`; `SLICE_OUTLINE="W H"` and `SLICE_FENCES=1` set up the slice
+outline study.
+
+Required tools: `signoff` (the project's sign-off), the synthesis, layout,
+simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
+KLayout, Verilator and Python 3.
