@@ -1230,6 +1230,72 @@ module scc_tb;
       check_counters("end of writes");
     endtask
 
+    task automatic push_lookup(key_t key);
+      script.push_back('{next_descriptor(key), 0, 0, '0});
+    endtask
+
+    // A rule at entry 0 of a slice with a zero secret, stored once with a single error at each bit
+    // of codeword A and the same bit of B. Slice 7 holds the same key at priority 255 and loses the
+    // tie, so that a priority or valid bit corrected wrongly shows as a win of slice 7.
+    task automatic sweep_rule_errors(int slice, int way);
+      key_t key;
+      key_t stored_key;
+      rule_t rule;
+      stage_t clean;
+      stage_t stage;
+      bit [6:0] syndrome;
+      int offset[2];
+      int width[2];
+      int other;
+      key = random_key();
+      rule = make_rule(key, 8'd255, 24'($urandom()), 8'($urandom()), 6'(slice_templates[slice][0]));
+      write_rule(slice, way, 0, rule);
+      invalidate(slice, 1 - way, 0);
+      write_rule(7, 0, 0, make_rule(key, 8'd255, 24'($urandom()), 8'($urandom()), 6'(slice_templates[7][0])));
+
+      // no stored error
+      push_lookup(key);
+      for (int k = 0; k < 160; k++) push_lookup(key ^ (key_t'(1) << k));
+
+      // codeword A holds key bits 119:0 and codeword B key bits 159:120
+      offset = '{0, 120};
+      width = '{120, 40};
+      clean = rule_stage(rule);
+      set_raw(1);
+      for (int position = 0; position < 128; position++) begin
+        stage = clean;
+        stage[position] = ~stage[position];
+        stage[128 + position] = ~stage[128 + position];
+        commit(way, slice, 0, stage);
+        syndrome = bit_column(position);
+        push_lookup(key);
+        for (int c = 0; c < 2; c++) begin
+          stored_key = key;
+          if (position < width[c]) begin
+            stored_key[offset[c] + position] = ~stored_key[offset[c] + position];
+            push_lookup(stored_key);
+          end
+
+          // A key that differs from the stored bits in two places whose columns XOR to the
+          // stored syndrome gives a zero syndrome with the stored check bits, and must still
+          // miss. The pairs taken are neighbours at each level of a binary tree over the key bits.
+          for (int a = 0; a < width[c]; a++) begin
+            for (int m = 0; m < 7; m++) begin
+              other = a ^ (1 << m);
+              if (other > a && other < width[c] && (bit_column(a) ^ bit_column(other)) == syndrome) begin
+                push_lookup(stored_key ^ (key_t'(1) << (offset[c] + a)) ^ (key_t'(1) << (offset[c] + other)));
+              end
+            end
+          end
+
+          other = $urandom_range(0, width[c] - 1);
+          if (other != position) push_lookup(stored_key ^ (key_t'(1) << (offset[c] + other)));
+        end
+      end
+      set_raw(0);
+      drain();
+    endtask
+
     task automatic test_ecc();
       key_t keys[13];
       int entry;
@@ -1320,6 +1386,23 @@ module scc_tb;
       start_traffic(0);
       wait_cycles(3000);
       check_counters("ecc traffic");
+
+      // every slice reads entry 0 of both ways from here on
+      set_enables('0);
+      for (int s = 0; s < SLICES; s++) begin
+        if (s inside {1, 4, 6}) commit(TARGET_SECRET, s, 0, '0);
+        if (s inside {1, 3, 4, 7}) commit(TARGET_MASK, s, 0, stage_t'(~key_t'(0)));
+      end
+      add_templates(3, 1);
+      add_templates(7, 1);
+      set_enables(SLICES'(8'b1001_1010));
+      for (int s = 0; s < SLICES; s++) begin
+        if (s inside {1, 3, 4}) begin
+          sweep_rule_errors(s, 0);
+          sweep_rule_errors(s, 1);
+        end
+      end
+      check_counters("error sweep");
     endtask
 
     task automatic test_occupancy();
@@ -1891,6 +1974,55 @@ module scc_tb;
       check_counters("after both resets again");
     endtask
 
+    // each byte of each staging word, written with and without its strobe
+    task automatic check_stage_strobes();
+      bit [31:0] value[3];
+      bit [31:0] wanted;
+      bit [11:0] address;
+      for (int j = 0; j < 24; j++) begin
+        address = ADDR_STAGE + 12'(4 * j);
+        value[0] = $urandom();
+        value[1] = ~value[0];
+        value[2] = value[0] ^ 32'hFF00_FF00;
+        write_register(address, value[0]);
+        write_register(address, value[1], 4'b0101);
+        wanted = {value[0][31:24], value[1][23:16], value[0][15:8], value[1][7:0]};
+        check_register(address, wanted, '1, $sformatf("STAGE[%0d] after a write to bytes 0 and 2", j));
+        write_register(address, value[2], 4'b1010);
+        wanted = {value[2][31:24], value[1][23:16], value[2][15:8], value[1][7:0]};
+        check_register(address, wanted, '1, $sformatf("STAGE[%0d] after a write to bytes 1 and 3", j));
+        write_register(address, ~wanted, 4'b0000);
+        check_register(address, wanted, '1, $sformatf("STAGE[%0d] after a write without strobes", j));
+        stage_copy[32*j+:32] = wanted;
+        stage_known[j] = 1;
+      end
+    endtask
+
+    // The template of a rule is staged in two writes a word with complementary strobes, the
+    // bytes outside each strobe holding the inverse, and a lookup of the rule then uses it.
+    task automatic strobed_template(int slice);
+      stage_t value;
+      bit [31:0] word;
+      bit [31:0] filler;
+      int way;
+      int entry;
+      if (!find_rule(slice, way, entry)) begin
+        fail($sformatf("bench: slice %0d holds no rule", slice));
+        return;
+      end
+      value = template_stage(make_template(1'($urandom())));
+      for (int j = 0; j < 24; j++) begin
+        word = value[32*j+:32];
+        filler = ~word;
+        write_register(ADDR_STAGE + 12'(4 * j), {word[31:24], filler[23:16], word[15:8], filler[7:0]}, 4'b1010);
+        write_register(ADDR_STAGE + 12'(4 * j), {filler[31:24], word[23:16], filler[15:8], word[7:0]}, 4'b0101);
+        stage_copy[32*j+:32] = word;
+        stage_known[j] = 1;
+      end
+      commit(TARGET_TEMPLATE, slice, rule_template(model.rule_data[slice][way][entry]), value);
+      probe_expect(rule_key(model.rule_data[slice][way][entry]), "template staged through partial strobes");
+    endtask
+
     task automatic test_apb_errors();
       bit [11:0] unmapped[14];
       bit [11:0] read_only[9];
@@ -1980,6 +2112,8 @@ module scc_tb;
       write_register(ADDR_STAGE + 12'd28, 32'h55667788, 4'b1010);
       check_register(ADDR_STAGE + 12'd28, 32'h5522_7744, '1, "STAGE[7] after a write to bytes 1 and 3");
       stage_known[7] = 0;
+      check_stage_strobes();
+      strobed_template(0);
 
       // operations while the core is in reset end with pslverr
       drain();

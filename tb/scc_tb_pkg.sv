@@ -102,6 +102,13 @@ package scc_tb_pkg;
     return {^{check, data}, check, data};
   endfunction
 
+  // syndrome of a single error at a codeword bit, 0 for the parity bit
+  function automatic bit [6:0] bit_column(int position);
+    if (position >= 127) return '0;
+    if (position >= 120) return 7'(1) << (position - 120);
+    for (int b = 0; b < 7; b++) bit_column[b] = CHECK_MASKS[b][position];
+  endfunction
+
   // data bit whose column is the syndrome, -1 for a check or parity bit
   function automatic int syndrome_bit(bit [6:0] syndrome);
     int power;
