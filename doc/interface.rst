@@ -122,7 +122,8 @@ Top-level ports
      - 80 each
      - north
      - ``8N+16`` chains, 80 for N = 8: chain ``8s+c`` is chain ``c`` of
-       slice ``s``, the last 16 are the top's own
+       slice ``s`` with one top-level register before and one after it,
+       the last 16 are the top's own
 
 Descriptor
 ----------

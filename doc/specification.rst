@@ -60,7 +60,8 @@ Register  Place                   Loads
 8         slice                   template read data and syndromes
 9         slice, pin edge         corrected template in the candidate register
 10        top, under each column  merge of the two slices of the column
-11        top, spine              merge of column pairs
+11        top, spine              merge of column pairs, select of the final
+                                  merge
 12        top, east end           final merge
 13        top, east end           SPI and SI, IPv4 total length, UDP length,
                                   flow-hash source port, checksum partial sums
@@ -74,6 +75,12 @@ the spine centre to halve its longest wire to a slice.
 
 Register 4 is deliberately short in this revision. The final RTL drop puts
 its compare-and-swap there at unchanged latency.
+
+The final merge is decided at register 11, from the hits and priorities of
+the column merges, and its select is held in eight copies at the spine
+centre, midway between the column merges and the east end. Register 12 then
+only multiplexes the payloads, which arrive over the long wire from the west
+pair merge.
 
 The rule read takes about 240 ps with the derate on the typical SRAM views
 (an estimate). Its syndromes are therefore registered with the read data, and
@@ -203,6 +210,14 @@ shift mode. The slice brings 8 chains to its scan ports. The top has 16
 chains and passes 64 more through the slices, 80 in all (see Interface,
 Top-level ports).
 
+Each chain through a slice has a register at each end at the top, beside the
+scan pins, because a slice can stand across the die from them and the scan
+ports keep only half the period in the functional mode. The scan input of
+these registers is tied to their data input, so they shift in both modes, and
+they are on no chain of the top's own. A chain through a slice is therefore
+two flops longer than the slice's chain. The top's own chains begin and end
+at the flops nearest their scan pins.
+
 Clock gates are the kit's integrated clock gate cells behind a wrapper, with
 the test enable driven by ``test_mode`` or ``scan_en``. Wide pipeline
 registers are gated by the valid of the stage that feeds them, and the
@@ -270,7 +285,9 @@ narrow would get no tap cells.
 
 The spine holds all of the top's logic. The key register is at its west end,
 B1 and the APB block at its centre, a column merge under each column, and the
-final merge, header builder and output registers at its east end. The key
+final merge, header builder and output registers at its east end. The
+registers at the ends of the chains through the slices stand at the top of
+the spine beneath the north pins, above the APB block. The key
 pins are on the west edge and the header pins on the east edge, both level
 with the spine. The APB pins are on the north edge above the channel nearest
 the centre, and their wires run down that channel or over a slice on M6 and

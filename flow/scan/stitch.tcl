@@ -86,10 +86,30 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Pipeline registers on the scan ports take their data input in both modes, so their scan input joins
+# their data input and they stay out of the chains.
+set pipeline {}
+if {[info exists scan_pipeline]} {
+  foreach inst [$block getInsts] {
+    if {![scan_flop $inst]} continue
+    foreach pattern $scan_pipeline {
+      if {[string match $pattern [$inst getName]]} {
+        [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+        dict set pipeline $inst 1
+        break
+      }
+    }
+  }
+  if {![dict size $pipeline]} {
+    error "no scan flop matches the pipeline registers $scan_pipeline"
+  }
+  puts "scan pipeline: [dict size $pipeline] registers"
+}
+
 # flops by clock domain
 set domains {}
 foreach inst [$block getInsts] {
-  if {[scan_flop $inst]} {
+  if {[scan_flop $inst] && ![dict exists $pipeline $inst]} {
     dict lappend domains [flop_clock $inst] $inst
   }
 }
@@ -131,6 +151,38 @@ dict for {clock flops} $domains {
       dict lappend units $clock [list $inst]
     }
   }
+}
+
+# The free single flop nearest a placed port, taken out of the list of placed units.
+proc take_nearest {list_name block port_name} {
+  upvar $list_name placed
+  global first_stages
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL" || [$port getFirstPinPlacementStatus] eq "NONE"} {
+    return {}
+  }
+  set pin [$port getBBox]
+  set port_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set port_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best -1
+  set index 0
+  foreach entry $placed {
+    lassign $entry x y members
+    if {[llength $members] == 1 && ![dict exists $first_stages [lindex $members 0]]} {
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best < 0 || $distance < $nearest} {
+        set best $index
+        set nearest $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    return {}
+  }
+  set flop [lindex $placed $best 2 0]
+  set placed [lreplace $placed $best $best]
+  return $flop
 }
 
 # chains
@@ -211,39 +263,26 @@ dict for {clock list} $units {
     error "$clock has $flops scan flops, over $scan_chain_max a chain in $chains chains"
   }
 
-  # The last flop of each chain is the free flop nearest its scan output, since the path to the port
-  # keeps a budget of half the functional period even though the chain shifts slowly.
+  # The first and last flops of each chain are the free flops nearest its scan ports, since the paths to
+  # the ports keep a budget of half the functional period even though the chain shifts slowly.
   set placed [lmap members $list { list {*}[centre [lindex $members 0]] $members }]
+  set starts {}
   set ends {}
   for {set chain $first} {$chain <= $last} {incr chain} {
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    if {$port eq "NULL" || [$port getFirstPinPlacementStatus] eq "NONE"} continue
-    set pin [$port getBBox]
-    set port_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set port_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set best -1
-    set index 0
-    foreach entry $placed {
-      lassign $entry x y members
-      if {[llength $members] == 1 && ![dict exists $first_stages [lindex $members 0]]} {
-        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-        if {$best < 0 || $distance < $nearest} {
-          set best $index
-          set nearest $distance
-        }
-      }
-      incr index
+    set flop [take_nearest placed $block "scan_in\[$chain\]"]
+    if {$flop ne ""} {
+      dict set starts $chain $flop
     }
-    if {$best >= 0} {
-      dict set ends $chain [lindex $placed $best 2 0]
-      set placed [lreplace $placed $best $best]
+    set flop [take_nearest placed $block "scan_out\[$chain\]"]
+    if {$flop ne ""} {
+      dict set ends $chain $flop
     }
   }
 
   # The other units are cut into strips of equal flop count from west to east, and each strip is walked
   # in a serpentine from north to south.
   set placed [lsort -integer -index 0 $placed]
-  set flops [expr {$flops - [dict size $ends]}]
+  set flops [expr {$flops - [dict size $starts] - [dict size $ends]}]
   set taken 0
   set index 0
   for {set chain $first} {$chain <= $last} {incr chain} {
@@ -269,6 +308,9 @@ dict for {clock list} $units {
     }]
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
     set sequence {}
+    if {[dict exists $starts $chain]} {
+      lappend sequence [dict get $starts $chain]
+    }
     foreach entry $ordered {
       lappend sequence {*}[lindex $entry 2]
     }

@@ -209,17 +209,30 @@ set centre_low [expr {$die_width / 2 - $centre_width / 2}]
 set centre_high [expr {$die_width / 2 + $centre_width / 2}]
 middle_region key {u_key.*} 0 $key_width
 middle_region broadcast {u_broadcast.*} $centre_low $centre_high
+
+# The select registers of the final merge stand just below B1, midway between the column merges that
+# decide them and the final merge at the east end that they drive.
+set select_patterns {final_select* u_final_select_gate.*}
+set select_height [region_height $select_patterns $centre_width]
+set select_top [expr {$spine_middle - [region_height {u_broadcast.*} $centre_width] / 2 - $gap}]
+make_region final_select $select_patterns $centre_low $centre_high [expr {$select_top - $select_height}] $select_top
+
+# The registers at the ends of the chains through the slices stand at the top of the spine beneath the
+# north pins, and the APB block below them, since the scan ports keep half a core period and APB 5 ns.
+set pipeline_height [region_height $scan_pipeline $centre_width]
+set pipeline_bottom [expr {$spine_high - $pipeline_height}]
+make_region scan_pipeline $scan_pipeline $centre_low $centre_high $pipeline_bottom $spine_high
 set apb_height [region_height {u_apb.*} $centre_width]
-make_region apb {u_apb.*} $centre_low $centre_high [expr {$spine_high - $apb_height}] $spine_high
+make_region apb {u_apb.*} $centre_low $centre_high [expr {$pipeline_bottom - $apb_height}] $pipeline_bottom
 set taken [list [list 0 $key_width] [list $centre_low $centre_high]]
 
 # With an odd count the empty place at the east end of the south row holds the east group.
 if {$slice_count % 2} {
-  make_region east {u_merge_final.* u_builder.*} [expr {$die_width - $slice_width}] $die_width \
+  make_region east {final_hit* final_payload* u_final_gate.* u_builder.*} [expr {$die_width - $slice_width}] $die_width \
     0 [expr {$spine_bottom - $macro_keepout}]
 } else {
-  set east_width [band_width {u_merge_final.* u_builder.*}]
-  middle_region east {u_merge_final.* u_builder.*} [expr {$die_width - $east_width}] $die_width
+  set east_width [band_width {final_hit* final_payload* u_final_gate.* u_builder.*}]
+  middle_region east {final_hit* final_payload* u_final_gate.* u_builder.*} [expr {$die_width - $east_width}] $die_width
   lappend taken [list [expr {$die_width - $east_width}] $die_width]
 }
 

@@ -54,3 +54,7 @@ set place_density 0.6
 set scan_chain_ports {clk {64 77} apb_pclk {78 79}}
 set scan_chain_max 600
 set async_inputs {rst_n apb_presetn}
+
+# The registers at both ends of the chains through the slices shift in both modes, so they stay out of
+# the top's own chains.
+set scan_pipeline {chain_head* chain_tail*}

@@ -45,6 +45,8 @@ module scc
   localparam int COLUMNS = (SLICES + 1) / 2;
   localparam int PAYLOAD_BITS = 24 + 8 + HDR_BITS + 7 + 1;
   localparam int SLICE_SCAN_BITS = SLICES * SLICE_CHAINS;
+  localparam int FINAL_SELECTS = 8;
+  localparam int FINAL_SHARE = (PAYLOAD_BITS + FINAL_SELECTS - 1) / FINAL_SELECTS;
 
   logic test_enable;
 
@@ -86,6 +88,9 @@ module scc
   logic [SLICES-1:0] evt_uncorrectable;
   logic [SLICES-1:0][1:0] evt_table;
   logic [SLICES-1:0][7:0] evt_addr;
+  logic [SLICE_SCAN_BITS-1:0] chain_head;
+  logic [SLICE_SCAN_BITS-1:0] chain_tail;
+  logic [SLICE_SCAN_BITS-1:0] slice_scan_out;
   logic [MAX_SLICES-1:0] candidate_hit;
   logic [MAX_SLICES-1:0][PAYLOAD_BITS-1:0] candidate_payload;
 
@@ -102,10 +107,21 @@ module scc
   logic [3:0][7:0] column_priority;
   logic [3:0][PAYLOAD_BITS-1:0] column_payload;
   logic [1:0] pair_hit;
-  logic [1:0][7:0] pair_priority;
   logic [1:0][PAYLOAD_BITS-1:0] pair_payload;
+  logic [1:0] pair_take_a;
+  logic west_column;
+  logic east_column;
+  logic [3:0] west_ahead;
+  logic west_hit;
+  logic east_hit;
+  logic final_take_west;
+  logic final_select_clk;
+  logic final_clk;
+  logic [FINAL_SELECTS-1:0] final_select;
   logic final_hit;
   logic [PAYLOAD_BITS-1:0] final_payload;
+  logic [6:0] hdr_len_next;
+  logic hdr_valid_next;
 
   logic request;
   logic acknowledge;
@@ -252,8 +268,8 @@ module scc
     .evt_addr         (evt_addr[0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[0 +: SLICE_CHAINS]),
-    .scan_out         (scan_out[0 +: SLICE_CHAINS])
+    .scan_in          (chain_head[0 +: SLICE_CHAINS]),
+    .scan_out         (slice_scan_out[0 +: SLICE_CHAINS])
   );
 
   scc_slice u_slice1 (
@@ -278,8 +294,8 @@ module scc
     .evt_addr         (evt_addr[1]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[8 +: SLICE_CHAINS]),
-    .scan_out         (scan_out[8 +: SLICE_CHAINS])
+    .scan_in          (chain_head[8 +: SLICE_CHAINS]),
+    .scan_out         (slice_scan_out[8 +: SLICE_CHAINS])
   );
 
   scc_slice u_slice2 (
@@ -304,8 +320,8 @@ module scc
     .evt_addr         (evt_addr[2]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[16 +: SLICE_CHAINS]),
-    .scan_out         (scan_out[16 +: SLICE_CHAINS])
+    .scan_in          (chain_head[16 +: SLICE_CHAINS]),
+    .scan_out         (slice_scan_out[16 +: SLICE_CHAINS])
   );
 
   scc_slice u_slice3 (
@@ -330,8 +346,8 @@ module scc
     .evt_addr         (evt_addr[3]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[24 +: SLICE_CHAINS]),
-    .scan_out         (scan_out[24 +: SLICE_CHAINS])
+    .scan_in          (chain_head[24 +: SLICE_CHAINS]),
+    .scan_out         (slice_scan_out[24 +: SLICE_CHAINS])
   );
 
   scc_slice u_slice4 (
@@ -356,8 +372,8 @@ module scc
     .evt_addr         (evt_addr[4]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[32 +: SLICE_CHAINS]),
-    .scan_out         (scan_out[32 +: SLICE_CHAINS])
+    .scan_in          (chain_head[32 +: SLICE_CHAINS]),
+    .scan_out         (slice_scan_out[32 +: SLICE_CHAINS])
   );
 
   scc_slice u_slice5 (
@@ -382,8 +398,8 @@ module scc
     .evt_addr         (evt_addr[5]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[40 +: SLICE_CHAINS]),
-    .scan_out         (scan_out[40 +: SLICE_CHAINS])
+    .scan_in          (chain_head[40 +: SLICE_CHAINS]),
+    .scan_out         (slice_scan_out[40 +: SLICE_CHAINS])
   );
 
   if (SLICES > 6) begin : g_slice6
@@ -409,8 +425,8 @@ module scc
       .evt_addr         (evt_addr[6]),
       .scan_en          (scan_en),
       .test_mode        (test_mode),
-      .scan_in          (scan_in[48 +: SLICE_CHAINS]),
-      .scan_out         (scan_out[48 +: SLICE_CHAINS])
+      .scan_in          (chain_head[48 +: SLICE_CHAINS]),
+      .scan_out         (slice_scan_out[48 +: SLICE_CHAINS])
     );
   end
 
@@ -437,8 +453,8 @@ module scc
       .evt_addr         (evt_addr[7]),
       .scan_en          (scan_en),
       .test_mode        (test_mode),
-      .scan_in          (scan_in[56 +: SLICE_CHAINS]),
-      .scan_out         (scan_out[56 +: SLICE_CHAINS])
+      .scan_in          (chain_head[56 +: SLICE_CHAINS]),
+      .scan_out         (slice_scan_out[56 +: SLICE_CHAINS])
     );
   end
 
@@ -453,6 +469,14 @@ module scc
     assign candidate_hit[s] = 1'b0;
   end
 
+  // Each chain through a slice has a register at both ends, beside the scan pins, because a slice can
+  // stand across the die from the pins. These registers are left out of the top's own chains.
+  always_ff @(posedge clk) begin
+    chain_head <= scan_in[SLICE_SCAN_BITS-1:0];
+    chain_tail <= slice_scan_out;
+  end
+
+  assign scan_out[SLICE_SCAN_BITS-1:0] = chain_tail;
   assign scan_out[SCAN_CHAINS-1:SLICE_SCAN_BITS] = '0;
 
   // merge inputs, a disabled slice misses
@@ -531,7 +555,8 @@ module scc
     .win_payload (column_payload[3])
   );
 
-  // merges of column pairs
+  // merges of column pairs, whose priorities are not needed
+  /* verilator lint_off PINCONNECTEMPTY */
   scc_merge #(
     .PAYLOAD_BITS(PAYLOAD_BITS)
   ) u_merge_pair0 (
@@ -545,7 +570,7 @@ module scc
     .b_priority  (column_priority[1]),
     .b_payload   (column_payload[1]),
     .win_hit     (pair_hit[0]),
-    .win_priority(pair_priority[0]),
+    .win_priority(),
     .win_payload (pair_payload[0])
   );
 
@@ -562,48 +587,72 @@ module scc
     .b_priority  (column_priority[3]),
     .b_payload   (column_payload[3]),
     .win_hit     (pair_hit[1]),
-    .win_priority(pair_priority[1]),
-    .win_payload (pair_payload[1])
-  );
-
-  // final merge, its priority output is not needed
-  /* verilator lint_off PINCONNECTEMPTY */
-  scc_merge #(
-    .PAYLOAD_BITS(PAYLOAD_BITS)
-  ) u_merge_final (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .load        (final_load),
-    .a_hit       (pair_hit[0]),
-    .a_priority  (pair_priority[0]),
-    .a_payload   (pair_payload[0]),
-    .b_hit       (pair_hit[1]),
-    .b_priority  (pair_priority[1]),
-    .b_payload   (pair_payload[1]),
-    .win_hit     (final_hit),
     .win_priority(),
-    .win_payload (final_payload)
+    .win_payload (pair_payload[1])
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // final merge
+  // The winner is decided a cycle early from the column results and held in eight select copies, so
+  // that no select drives all 680 payload multiplexers. Every west column is compared with every east
+  // column at once, which takes one comparator level instead of two.
+  assign pair_take_a[0] = column_hit[0] && (!column_hit[1] || column_priority[0] >= column_priority[1]);
+  assign pair_take_a[1] = column_hit[2] && (!column_hit[3] || column_priority[2] >= column_priority[3]);
+  assign west_column = !pair_take_a[0];
+  assign east_column = !pair_take_a[1];
+  assign west_ahead[0] = column_priority[0] >= column_priority[2];
+  assign west_ahead[1] = column_priority[0] >= column_priority[3];
+  assign west_ahead[2] = column_priority[1] >= column_priority[2];
+  assign west_ahead[3] = column_priority[1] >= column_priority[3];
+  assign west_hit = column_hit[0] || column_hit[1];
+  assign east_hit = column_hit[2] || column_hit[3];
+  assign final_take_west = west_hit && (!east_hit || west_ahead[{west_column, east_column}]);
+
+  scc_clock_gate u_final_select_gate (
+    .clk        (clk),
+    .enable     (pair_load),
+    .test_enable(test_enable),
+    .gated_clk  (final_select_clk)
+  );
+
+  always_ff @(posedge final_select_clk) begin
+    final_select <= {FINAL_SELECTS{final_take_west}};
+  end
+
+  scc_clock_gate u_final_gate (
+    .clk        (clk),
+    .enable     (final_load),
+    .test_enable(test_enable),
+    .gated_clk  (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
+    final_hit <= pair_hit[0] | pair_hit[1];
+    for (int b = 0; b < PAYLOAD_BITS; b++) begin
+      final_payload[b] <= final_select[b / FINAL_SHARE] ? pair_payload[0][b] : pair_payload[1][b];
+    end
+  end
+
   scc_builder u_builder (
-    .clk          (clk),
-    .reset_n      (core_reset_n),
-    .test_enable  (test_enable),
-    .valid        (build_load),
-    .hit          (final_hit),
-    .spi          (final_payload[PAYLOAD_BITS-1 -: 24]),
-    .si           (final_payload[PAYLOAD_BITS-25 -: 8]),
-    .image        (final_payload[PAYLOAD_BITS-33 -: HDR_BITS]),
-    .length       (final_payload[7:1]),
-    .vlan         (final_payload[0]),
-    .packet_length(packet_length),
-    .tag          (tag),
-    .flow_hash    (flow_hash),
-    .hdr_valid    (hdr_valid),
-    .hdr_data     (hdr_data),
-    .hdr_len      (hdr_len),
-    .hdr_tag      (hdr_tag)
+    .clk           (clk),
+    .reset_n       (core_reset_n),
+    .test_enable   (test_enable),
+    .valid         (build_load),
+    .hit           (final_hit),
+    .spi           (final_payload[PAYLOAD_BITS-1 -: 24]),
+    .si            (final_payload[PAYLOAD_BITS-25 -: 8]),
+    .image         (final_payload[PAYLOAD_BITS-33 -: HDR_BITS]),
+    .length        (final_payload[7:1]),
+    .vlan          (final_payload[0]),
+    .packet_length (packet_length),
+    .tag           (tag),
+    .flow_hash     (flow_hash),
+    .hdr_valid     (hdr_valid),
+    .hdr_data      (hdr_data),
+    .hdr_len       (hdr_len),
+    .hdr_tag       (hdr_tag),
+    .hdr_valid_next(hdr_valid_next),
+    .hdr_len_next  (hdr_len_next)
   );
 
   // counters, error capture and their copies
@@ -616,8 +665,8 @@ module scc
     .evt_uncorrectable (evt_uncorrectable),
     .evt_table         (evt_table),
     .evt_addr          (evt_addr),
-    .header_valid      (hdr_valid),
-    .header_hit        (hdr_len != 7'd0),
+    .header_valid_next (hdr_valid_next),
+    .header_hit_next   (hdr_len_next != 7'd0),
     .word_sent         (|cmd_write),
     .enables           (enables),
     .snapshot          (snapshot),

@@ -17,7 +17,9 @@ module scc_builder
   output logic                 hdr_valid,
   output logic [HDR_BITS-1:0]  hdr_data,
   output logic [6:0]           hdr_len,
-  output logic [15:0]          hdr_tag
+  output logic [15:0]          hdr_tag,
+  output logic                 hdr_valid_next,
+  output logic [6:0]           hdr_len_next
 );
 
   localparam int PLAIN_OFFSET = 14;
@@ -141,6 +143,9 @@ module scc_builder
     .test_enable(test_enable),
     .gated_clk  (output_clk)
   );
+
+  assign hdr_valid_next = valid_13;
+  assign hdr_len_next = length_13;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -12,8 +12,9 @@ module scc_counters
   input  logic [SLICES-1:0][1:0]  evt_table,
   input  logic [SLICES-1:0][7:0]  evt_addr,
 
-  input  logic                    header_valid,
-  input  logic                    header_hit,
+  // hdr_valid and a non-zero hdr_len, one cycle ahead
+  input  logic                    header_valid_next,
+  input  logic                    header_hit_next,
   input  logic                    word_sent,
   input  logic [SLICES-1:0]       enables,
   input  logic                    snapshot,
@@ -44,11 +45,18 @@ module scc_counters
 
   logic [3:0] corrected_count;
   logic [3:0] uncorrectable_count;
+  logic lower_event;
+  logic [SLICES-1:0] first_select;
+  logic [2:0] first_slice_next;
+  logic [1:0] first_table_next;
+  logic [7:0] first_addr_next;
   logic first_valid;
   logic [2:0] first_slice;
   logic [1:0] first_table;
   logic [7:0] first_addr;
 
+  logic header_count;
+  logic hit_count;
   logic [31:0] headers;
   logic [31:0] hits;
   logic [31:0] words;
@@ -95,14 +103,41 @@ module scc_counters
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = SLICES - 1; s >= 0; s--) begin
-      if (uncorrectable_event[s]) begin
-        first_slice <= 3'(s);
-        first_table <= event_table[s];
-        first_addr <= event_addr[s];
-      end
+  // The event registers lie along the whole spine, so the lowest slice is taken as a one-hot select and
+  // its table and entry are gathered by an OR tree rather than a priority chain.
+  always_comb begin
+    lower_event = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      first_select[s] = uncorrectable_event[s] && !lower_event;
+      lower_event = lower_event || uncorrectable_event[s];
     end
+  end
+
+  always_comb begin
+    first_slice_next = '0;
+    first_table_next = '0;
+    first_addr_next = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      first_slice_next = first_slice_next | ({3{first_select[s]}} & 3'(s));
+      first_table_next = first_table_next | ({2{first_select[s]}} & event_table[s]);
+      first_addr_next = first_addr_next | ({8{first_select[s]}} & event_addr[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_slice <= first_slice_next;
+    first_table <= first_table_next;
+    first_addr <= first_addr_next;
+  end
+
+  // Count enables are registered beside the counters, because the builder stands at the far end of
+  // the spine. They load at the edge that loads hdr_valid, so a beat is counted in the cycle it is on
+  // the port. They have no reset, which would lengthen this path. The counters are held clear during a
+  // reset, and the builder's valid is clear from the second cycle of a reset, so no beat is counted as
+  // it ends.
+  always_ff @(posedge clk) begin
+    header_count <= header_valid_next;
+    hit_count <= header_valid_next && header_hit_next;
   end
 
   // counters and error capture
@@ -114,8 +149,8 @@ module scc_counters
       corrected <= '0;
       uncorrectable <= '0;
     end else begin
-      headers <= headers + 32'(header_valid);
-      hits <= hits + 32'(header_valid && header_hit);
+      headers <= headers + 32'(header_count);
+      hits <= hits + 32'(hit_count);
       words <= words + 32'(word_sent);
       corrected <= corrected + 32'(corrected_count);
       uncorrectable <= uncorrectable + 32'(uncorrectable_count);
