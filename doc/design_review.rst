@@ -187,6 +187,18 @@ same way (R3).
        customer.
      - run record Sizing and the number of slices
 
+   * - R3-5
+     - Placed against real slice views, the pass-through scan ports missed
+       their 50% budget in mode func by up to 157.5 ps, the final merge by
+       124 ps and the counters by 113 ps.
+     - medium
+     - Head and tail registers on each slice chain under the north pins, the
+       merge winner chosen one cycle early from the column results with
+       copied select registers, and registered count enables. Latency stays
+       at 14 cycles.
+     - runs top placement 02 and 03, bench runs counters and workload, scan
+       flush
+
 
 The first review also corrected the header output budget to 519 ps less the
 28 ps setup uncertainty. It found sound the entry widths and the SEC-DED

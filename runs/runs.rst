@@ -119,3 +119,13 @@ views and is an estimate.
      - not routed
      - 3,965 (synthesis)
      - top-place-02
+   * - top placement 03, real slice views
+     - top
+     - global route
+     - +15.5
+     - 0
+     - +9.8
+     - 0
+     - not routed
+     - 6,132 (placed)
+     - top-place-03

@@ -499,7 +499,35 @@ proc first_stage {inst clock} {
   return 0
 }
 
-# The port that drives an input pin, looking through port buffers.
+# registers that stand between a port and a slice's chain, taken as part of that chain
+proc pipeline_flop {inst} {
+  global scan_pipeline
+  if {![info exists scan_pipeline] || ![scan_flop $inst]} {
+    return 0
+  }
+  foreach pattern $scan_pipeline {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ports a net reaches, through buffers, inverters and pipeline registers
+proc output_ports {net} {
+  set ports {}
+  foreach entry [reached $net] {
+    lassign $entry kind what
+    if {$kind eq "port"} {
+      lappend ports $what
+    } elseif {[pipeline_flop [$what getInst]] && [[$what getMTerm] getName] eq "D"} {
+      lappend ports {*}[output_ports [[[$what getInst] findITerm QN] getNet]]
+    }
+  }
+  return $ports
+}
+
+# The port that drives an input pin, looking through port buffers and pipeline registers.
 proc input_port {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
@@ -514,6 +542,10 @@ proc input_port {iterm} {
       if {[$other isOutputSignal]} {
         set driver [$other getInst]
       }
+    }
+    if {$driver ne "" && [pipeline_flop $driver]} {
+      set iterm [$driver findITerm D]
+      continue
     }
     if {$driver eq "" || [single_path $driver] eq ""} {
       return {}
@@ -586,7 +618,7 @@ dict for {clock range} $scan_chain_ports {
 }
 set orphans 0
 foreach inst [$block getInsts] {
-  if {[scan_flop $inst] && ![dict exists $on_chain $inst]} {
+  if {[scan_flop $inst] && ![dict exists $on_chain $inst] && ![pipeline_flop $inst]} {
     incr orphans
   }
 }
@@ -604,7 +636,7 @@ foreach inst $macros {
     if {$way eq "in"} {
       set ports [list [input_port $iterm]]
     } else {
-      set ports [lmap entry [reached [$iterm getNet]] { lassign $entry kind what; if {$kind eq "port"} { set what } else continue }]
+      set ports [output_ports [$iterm getNet]]
     }
     if {$expected ni $ports} {
       lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"

@@ -35,7 +35,7 @@ model = ["sim/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and the top's own chains are inserted after the floorplan; the RTL declares the ports only"
+reason = "scan flops and the top's own chains are inserted after the floorplan; the RTL declares the ports and the pipeline registers around the slices' chains"
 
 [[allow]]
 what = "unread_input"

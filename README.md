@@ -31,7 +31,7 @@ spine.
 | smallest routable slice outline | 1.5:1 | 178.2 x 118.8 um (28.7%) | slice routing study |
 | slice routed at 178.2 x 118.8 um | signoff | -262.8 ps on one net, 20 router violations | slice routing study |
 | top outline | 2:1, channels at most 12 um | 670.68 x 335.34 um, 11.88 um | top placement 01 |
-| top setup slack at placement, slow corner | within 5% of 943 ps | -157.5 ps (real slice views) | top placement 02 |
+| top setup slack at placement, slow corner | within 5% of 943 ps | +15.5 ps (real slice views) | top placement 03 |
 | SLVT share | at most 28% of cells | 2.6% (routed slice study) | slice routing study |
 | cells, N = 8 | about 183,000 | about 221,800 (estimate) | sizing record |
 
@@ -59,9 +59,9 @@ Open:
 - the slice does not route at the required 50% utilization with the planned
   macro row (`runs/slice-place-01.rst` to `runs/slice-route-study.rst`); the
   outline is to be decided at RTL freeze;
-- the top's placed timing with real slice views misses by 157.5 ps, on the
-  pass-through scan ports, the final merge and the counters
-  (`runs/top-place-02.rst`);
+- the top is placed with real slice views at +15.5 ps (run top placement 03), but
+  on a slice outline that is not yet decided
+  (`runs/top-place-03.rst`);
 - the top's clock tree, routing and GDS; whole sign-off runs at both levels;
   flat timing across the hierarchy; the hand-off views of the top;
 - the final RTL drop.
