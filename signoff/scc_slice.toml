@@ -34,3 +34,23 @@ reason = "scan flops and chains are inserted after the floorplan; the RTL declar
 what = "constant_output"
 names = ["cand_flags[1]"]
 reason = "reserved candidate flag, zero in the base revision; the final drop drives it"
+
+# the slice's own port budgets: 55% of the period outside for the command and candidate buses, half
+# the period for scan, from the top's budget split
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["rst_n", "cmd_*"]
+modes = ["func"]
+input_pct = [0.0, 55.0]
+
+[[timing.port]]
+name = ["cand_*", "evt_*"]
+modes = ["func"]
+output_pct = [0.0, 55.0]

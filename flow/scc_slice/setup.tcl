@@ -16,6 +16,20 @@ set target_utilization 0.50
 set core_margin 1.08
 set outline_step 1.08
 
+# floorplan check
+# The outline is sized at 50% of the scan netlist; port buffers and repair bring the placed slice to
+# about 54%, hence the placed limit.
+set floorplan_aspect_tolerance 0.02
+set utilization_max 0.55
+set pin_edges {
+  south {clk rst_n cmd_* cand_* evt_* scan_en test_mode scan_in* scan_out*}
+}
+set supply_layers {M5}
+set macro_layer_max M4
+# channel widths as the floorplan splits the free width of the required outline; the channels hold
+# logic, unlike the top's
+set channel_widths {5.508 6.318 11.394}
+
 # routing
 # M1 is open to signal routes because the channels between the macros are short of vertical tracks.
 set routing_layer_min M1

@@ -1,0 +1,1 @@
+set utilization_max 0.55
