@@ -1296,6 +1296,46 @@ module scc_tb;
       drain();
     endtask
 
+    // A template named by a rule at entry 0 of way 0, stored once with a single error at each bit
+    // position of all six codewords. The header builder writes over different bytes with and without
+    // the VLAN flag, so the sweep is run once with each.
+    task automatic sweep_template_errors(int slice, bit vlan);
+      int double_errors[5][3] = '{'{0, 3, 90}, '{1, 71, 126}, '{2, 120, 127}, '{4, 45, 46}, '{5, 47, 100}};
+      key_t key;
+      int index;
+      int offset;
+      stage_t clean;
+      stage_t stage;
+      key = random_key();
+      index = free_template(slice);
+      write_template(slice, index, make_template(vlan));
+      write_rule(slice, 0, 0, make_rule(key, 8'd255, 24'($urandom()), 8'($urandom()), 6'(index)));
+      invalidate(slice, 1, 0);
+      clean = template_stage(model.template_data[slice][index]);
+      push_lookup(key);
+
+      // Only the staging words that differ from the last commit are written again.
+      set_raw(1);
+      for (int position = 0; position < 128; position++) begin
+        stage = clean;
+        for (int c = 0; c < 6; c++) stage[128 * c + position] = ~stage[128 * c + position];
+        commit(TARGET_TEMPLATE, slice, index, stage);
+        push_lookup(key);
+      end
+
+      // double errors, the slice misses
+      foreach (double_errors[n]) begin
+        offset = 128 * double_errors[n][0];
+        stage = clean;
+        stage[offset + double_errors[n][1]] = ~stage[offset + double_errors[n][1]];
+        stage[offset + double_errors[n][2]] = ~stage[offset + double_errors[n][2]];
+        commit(TARGET_TEMPLATE, slice, index, stage);
+        push_lookup(key);
+      end
+      set_raw(0);
+      drain();
+    endtask
+
     task automatic test_ecc();
       key_t keys[13];
       int entry;
@@ -1403,6 +1443,10 @@ module scc_tb;
         end
       end
       check_counters("error sweep");
+
+      sweep_template_errors(3, 1'b0);
+      sweep_template_errors(7, 1'b1);
+      check_counters("template error sweep");
     endtask
 
     task automatic test_occupancy();
