@@ -35,39 +35,6 @@ module scc_control
   // template macros at edge w+6. The acknowledge rises at edge w+7.
   localparam logic [2:0] DRAIN_COUNT = 3'd6;
 
-  // check and parity bits of the sec-ded code as parity trees, equal to
-  // ecc_encode, whose serial form gives gate chains too long for one cycle
-  function automatic logic [6:0][119:0] check_taps();
-    logic [6:0][119:0] taps;
-    logic [6:0] column;
-    for (int j = 0; j < 120; j++) begin
-      column = ecc_column(j);
-      for (int b = 0; b < 7; b++) begin
-        taps[b][j] = column[b];
-      end
-    end
-    return taps;
-  endfunction
-
-  function automatic logic [119:0] parity_taps();
-    logic [119:0] taps;
-    for (int j = 0; j < 120; j++) begin
-      taps[j] = ~^ecc_column(j);
-    end
-    return taps;
-  endfunction
-
-  localparam logic [6:0][119:0] CHECK_TAPS = check_taps();
-  localparam logic [119:0] PARITY_TAPS = parity_taps();
-
-  function automatic logic [127:0] encode(input logic [119:0] data);
-    logic [6:0] check;
-    for (int b = 0; b < 7; b++) begin
-      check[b] = ^(data & CHECK_TAPS[b]);
-    end
-    return {^(data & PARITY_TAPS), check, data};
-  endfunction
-
   typedef enum logic [2:0] {
     IDLE,
     PREPARE,
@@ -208,7 +175,7 @@ module scc_control
     word_target <= target_latched;
     word_addr <= target_latched == TARGET_TEMPLATE ? {word_index, addr_latched[5:0]} : addr_latched;
     if (protect) begin
-      word_data <= {encode(staged_word[247:128]), encode(staged_word[119:0])};
+      word_data <= {ecc_encode(staged_word[247:128]), ecc_encode(staged_word[119:0])};
     end else begin
       word_data <= staged_word;
     end

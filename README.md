@@ -22,9 +22,11 @@ spine.
 |---|---|---|---|
 | throughput | 1000 lookups per kilocycle less writes | 1000 | bench run workload |
 | latency, key accepted to header | at most 17 cycles | 14 | every bench run |
-| testbench, 12 runs | pass | pass, 21 s in Verilator | `signoff --only bench` |
+| testbench, 12 runs | pass | pass, 19.6 s in Verilator | `signoff --only bench` |
 | coverage of lines and branches | 90% | pass | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | pass, 7 survivors | `signoff --only mutants` |
+| mutants, top draw | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | `signoff --only mutants` |
+| mutants, slice draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `signoff --only mutants` |
+| equivalence, placed slice netlist against RTL | proved | proved | `make ci` |
 | slice setup slack at placement, slow corner | within 5% of 943 ps | +26.0 ps | default flow, required outline |
 | slice utilization (scan netlist) | 50% | 49.4% | slice placement 02 |
 | slice routability at that outline | no overflow | 17,600 overflow | slice routing study |
@@ -36,7 +38,8 @@ spine.
 | cells, N = 8 | about 183,000 | about 221,800 (estimate) | sizing record |
 
 Every figure that involves an SRAM rests on the typical-only macro views and
-is an estimate. Figures come from commit `see the last line`.
+is an estimate. Figures come from commit 356cc84 and the runs named in
+`runs/`.
 
 ## Status
 
@@ -70,7 +73,8 @@ Open items of the sign-off command are listed in `signoff/pending`.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model
+The test command is `make ci`, which `.ci/run` calls; it takes about 14
+minutes on four threads and ends with a line `N passed, M failed`. It runs the model
 tests, the bench with mutants at both levels, the slice through global
 placement with its stage checks, the equivalence check of the placed slice
 netlist, `signoff run --early` on both levels and the floorplan, utilization
