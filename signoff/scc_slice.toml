@@ -1,10 +1,14 @@
 include = "signoff/scc_slice.limits.toml"
 design = "designs/scc_slice.json"
 
+# build moves the layout files to a study folder: signoff run ... -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/scc_slice/synth/scc_slice.v"
-def = "build/scc_slice/final.def"
-gds = "build/scc_slice/scc_slice.gds"
+synth = "$build/scc_slice/synth/scc_slice.v"
+def = "$build/scc_slice/final.def"
+gds = "$build/scc_slice/scc_slice.gds"
 
 [[mode]]
 name = "func"
