@@ -129,3 +129,13 @@ views and is an estimate.
      - not routed
      - 6,132 (placed)
      - top-place-03
+   * - slice sign-off, study outline
+     - slice
+     - sign-off
+     - -210.3
+     - -396.4
+     - +10.3
+     - 0
+     - 20 router, 64 M4.S.2
+     - 3,561
+     - slice-signoff-study
