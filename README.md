@@ -43,7 +43,9 @@ is an estimate. Figures come from commit 356cc84 and the runs named in
 
 ## Status
 
-Signed off: nothing. No level has had a whole `signoff` run yet.
+Signed off: nothing. The one whole `signoff` run so far is of the slice at
+the routing study's outline (`runs/slice-signoff-study.rst`): 21 checks pass,
+slack, electrical, IR, DRC, LVS and record fail, and routing is open.
 
 Done:
 
@@ -65,7 +67,9 @@ Open:
 - the top is placed with real slice views at +15.5 ps (run top placement 03), but
   on a slice outline that is not yet decided
   (`runs/top-place-03.rst`);
-- the top's clock tree, routing and GDS; whole sign-off runs at both levels;
+- the slice's last router markers and its one long net (an ECO), its IR
+  drop near the north edge;
+- the top's clock tree, routing and GDS; whole sign-off runs of the top;
   flat timing across the hierarchy; the hand-off views of the top;
 - the final RTL drop.
 
