@@ -38,14 +38,15 @@ spine.
 | cells, N = 8 | about 183,000 | about 221,800 (estimate) | sizing record |
 
 Every figure that involves an SRAM rests on the typical-only macro views and
-is an estimate. Figures come from commit 356cc84 and the runs named in
-`runs/`.
+is an estimate. Figures come from the runs recorded in `runs/`, made on
+commits 459d216 to 356cc84 (each record names its own).
 
 ## Status
 
 Signed off: nothing. The one whole `signoff` run so far is of the slice at
-the routing study's outline (`runs/slice-signoff-study.rst`): 21 checks pass,
-slack, electrical, IR, DRC, LVS and record fail, and routing is open.
+the routing study's outline (run record Slice sign-off run on the routing
+study): 21 checks pass, slack, electrical, IR, DRC, LVS and record fail, and
+routing is open.
 
 Done:
 
@@ -57,16 +58,15 @@ Done:
 - constraints by mode for both levels, synthesis, floorplans, power grids,
   placement, scan swap and stitch, clock tree, routing, GDS and view stages
   of the slice;
-- the choice N = 8 (`runs/sizing.rst`).
+- the choice N = 8 (run record Sizing and the number of slices).
 
 Open:
 
 - the slice does not route at the required 50% utilization with the planned
-  macro row (`runs/slice-place-01.rst` to `runs/slice-route-study.rst`); the
+  macro row (run records Slice placement 01 to 03 and Slice routing study); the
   outline is to be decided at RTL freeze;
-- the top is placed with real slice views at +15.5 ps (run top placement 03), but
-  on a slice outline that is not yet decided
-  (`runs/top-place-03.rst`);
+- the top is placed against real slice views at +15.5 ps, but with slices of
+  the study outline, which is not yet decided (run record Top placement 03);
 - the slice's last router markers and its one long net (an ECO), its IR
   drop near the north edge;
 - the top's clock tree, routing and GDS; whole sign-off runs of the top;
@@ -90,5 +90,5 @@ of `build/`; `SLICE_OUTLINE="W H"` and `SLICE_FENCES=1` set up the slice
 outline study.
 
 Required tools: `signoff` (the project's sign-off), the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
+simulation and equivalence tools named in the tool notes under `tools/`, OpenROAD,
 KLayout, Verilator and Python 3.
