@@ -24,3 +24,5 @@ define layout
 	$(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null 2>&1 \
 	  || { grep -E 'ERROR|Error|^flow:' $(2) | tail -n 30; exit 1; }
 endef
+
+include tools/sim.mk
