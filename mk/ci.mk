@@ -4,7 +4,7 @@ include tools/checks.mk
 # Every step runs even after a failure, so that one run shows all that is wrong. Steps that read the
 # placed slice are counted as failed, not run, when its placement failed.
 CI_STEPS := model-tests signoff-scc signoff-scc_slice place-slice equiv-slice \
-  early-scc_slice early-scc floorplan-slice utilization-slice vt-share-slice
+  early-scc_slice early-scc floorplan-slice utilization-slice vt-share-slice flat-bad-case
 CI_AFTER_PLACE := equiv-slice early-scc_slice floorplan-slice utilization-slice vt-share-slice
 CI_LOGS := build/ci
 CI_JOBS ?= 4
@@ -105,6 +105,11 @@ ci-utilization-slice: $(SLICE)/place.odb
 	  LAYOUT_DEF=tests/cases/ci/crowded.def LAYOUT_LEFS="$(CI_LEFS)" LAYOUT_SETTINGS=tests/cases/ci/settings.tcl \
 	  openroad -exit -no_splash scripts/utilization.tcl); bad=$$?; \
 	[ $$good -eq 0 ] && [ $$bad -eq 0 ]
+
+# the flat timing script on its bad case; the real run needs both levels routed, so it is part of
+# make signoff
+.PHONY: ci-flat-bad-case
+ci-flat-bad-case: flat-timing-bad-case
 
 ci-vt-share-slice: $(SLICE)/place.odb
 	@mkdir -p $(CI_LOGS)
