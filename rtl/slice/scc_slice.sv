@@ -219,17 +219,31 @@ module scc_slice
   logic [1:0] uncorrectable;
   logic [1:0] corrected;
 
+  // Each way holds its own copy of the stage 4 word and the stage 5 key, placed beside its macros.
+  // The shared registers reached both ways' write data and compare logic over wires that cost up
+  // to 670 ps after routing; the copies move that distance onto their own inputs.
   for (genvar w = 0; w < 2; w++) begin : g_way
+    logic [WORD_BITS-1:0] word_4;
+    logic [KEY_BITS-1:0] key_5;
+
+    always_ff @(posedge payload_4_clock) begin
+      word_4 <= payload;
+    end
+
+    always_ff @(posedge payload_5_clock) begin
+      key_5 <= word_4[KEY_BITS-1:0];
+    end
+
     scc_slice_way way (
       .clk           (clk),
       .test_enable   (test_enable),
       .ce            (rule_enable_4[w]),
       .we            (rule_write_4[w]),
       .write_address (address_4),
-      .write_word    (payload_4),
+      .write_word    (word_4),
       .lookup_index  (hash[8 * (1 - w) +: 8]),
       .lookup_valid  (valid_5),
-      .key           (payload_5[KEY_BITS-1:0]),
+      .key           (key_5),
       .hit           (hit[w]),
       .rule_priority (rule_priority[w]),
       .spi           (spi[w]),
