@@ -13,12 +13,27 @@ $(TOP)/synth/scc.v: $(TOP)/synth.sum
 
 $(eval $(call layout_stage,scc,floorplan,$(TOP)/synth/scc.v $(SLICE_VIEW_FILES),flow/scc/pdn.tcl flow/scc/bumps.tcl flow/scan/swap.tcl))
 $(eval $(call layout_stage,scc,place,$(TOP)/floorplan.odb,flow/scan/stitch.tcl))
+$(eval $(call layout_stage,scc,cts,$(TOP)/place.odb,))
+$(eval $(call layout_stage,scc,route,$(TOP)/cts.odb,))
+$(eval $(call layout_stage,scc,final,$(TOP)/route.odb,))
+
+# gds: cell layouts and the slices' own layouts merged under the final def
+$(TOP)/scc.gds: $(TOP)/final.odb $(SLICE)/scc_slice.gds $(SLICE)/views/scc_slice.lef flow/lib/stream.py flow/lib/platform.tcl
+	klayout -zz -r flow/lib/stream.py -rd def_file=$(TOP)/final.def -rd gds_out=$@ -rd top=scc \
+	  -rd "lef_files=$(call platform,concat [list $$tech_lef] [cell_lefs]) $(abspath $(SLICE)/views/scc_slice.lef)" \
+	  -rd "cell_gds=$(call platform,cell_gds)" -rd "block_gds=$(abspath $(SLICE)/scc_slice.gds)" \
+	  -rd "layer_tech=$(call platform,set layer_tech)" \
+	  > $(TOP)/logs/stream.log 2>&1 || { tail -n 20 $(TOP)/logs/stream.log; exit 1; }
 
 $(TOP)/%.png: $(TOP)/%.odb flow/lib/picture.tcl flow/lib/platform.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/$*.def IMAGE=$@ HEAT_IMAGE=$(TOP)/$*_demand.png \
+	  BLOCK_LEFS=$(abspath $(SLICE)/views/scc_slice.lef) \
 	  openroad -exit -no_splash flow/lib/picture.tcl > $(TOP)/logs/$*_picture.log 2>&1
 
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top
 synth-top: $(TOP)/synth/scc.v
 floorplan-top: $(TOP)/floorplan.odb $(TOP)/floorplan.png
 place-top: $(TOP)/place.odb $(TOP)/place.png
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/final.odb $(TOP)/route.png
+gds-top: $(TOP)/scc.gds

@@ -2,10 +2,14 @@ include = "signoff/scc.limits.toml"
 design = "designs/scc.json"
 patience = 8
 
+# build moves the layout files to a study folder: signoff run ... -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/scc/synth/scc.v"
-def = "build/scc/final.def"
-gds = "build/scc/scc.gds"
+synth = "$build/scc/synth/scc.v"
+def = "$build/scc/final.def"
+gds = "$build/scc/scc.gds"
 
 [[mode]]
 name = "func"
@@ -17,9 +21,9 @@ sdc = ["flow/scc/shift.sdc"]
 
 [[macro]]
 name = "scc_slice"
-lef = "build/scc_slice/views/scc_slice.lef"
-gds = "build/scc_slice/scc_slice.gds"
-lib = { slow = "build/scc_slice/views/scc_slice_slow.lib", fast = "build/scc_slice/views/scc_slice_fast.lib", typical = "build/scc_slice/views/scc_slice_typical.lib" }
+lef = "$build/scc_slice/views/scc_slice.lef"
+gds = "$build/scc_slice/scc_slice.gds"
+lib = { slow = "$build/scc_slice/views/scc_slice_slow.lib", fast = "$build/scc_slice/views/scc_slice_fast.lib", typical = "$build/scc_slice/views/scc_slice_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -184,3 +184,96 @@ proc check_supplies {args} {
   check_supply_pins
   foreach net {VDD VSS} { check_power_grid -net $net {*}$args }
 }
+
+# stage steps shared by the levels
+
+proc timing_lines {} {
+  list \
+    [format "setup wns, slow  %8.1f ps" [worst_slack -max -corner slow]] \
+    [format "setup tns, slow  %8.1f ps" [total_negative_slack -max -corner slow]] \
+    [format "hold wns, fast   %8.1f ps" [worst_slack -min -corner fast]] \
+    [format "hold tns, fast   %8.1f ps" [total_negative_slack -min -corner fast]]
+}
+
+proc report_stage_paths {stage {count 10}} {
+  report_checks -corner slow -path_delay max -group_path_count $count -format full_clock_expanded > [report_file ${stage}_setup.rpt]
+  report_checks -corner fast -path_delay min -group_path_count $count -format full_clock_expanded > [report_file ${stage}_hold.rpt]
+}
+
+proc repair_after_tree {} {
+  global setup_margin hold_margin hold_buffer_percent
+  estimate_parasitics -placement
+  repair_clock_nets
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  check_placement -verbose
+}
+
+# global route that stops the stage beyond the given overflow
+proc global_route_within {limit} {
+  tee -variable text [list global_route -verbose -allow_congestion \
+    -congestion_report_file [report_file route_congestion.rpt]]
+  write_report route_global_route.rpt $text
+  if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $text -> overflow]} {
+    fail "no congestion total in the global route report"
+  }
+  if {$overflow > $limit} { fail "global route overflow of $overflow tracks" }
+}
+
+# Slew and capacitance are repaired with a margin on global routes, because extraction after
+# detailed routing reads longer wires and would leave an ECO many nets to reroute.
+proc repair_on_global_routes {} {
+  global setup_margin hold_margin hold_buffer_percent
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [report_file route_congestion_incremental.rpt]
+}
+
+# Fill and decap cells go in ahead of detailed routing, because decaps placed after it can break
+# spacing to the routed M1.
+proc fill_and_route {} {
+  global filler_cells routing_layer_min routing_layer_max
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -bottom_routing_layer $routing_layer_min -top_routing_layer $routing_layer_max \
+    -output_drc [report_file route_drc.rpt] -verbose 1
+}
+
+# final database, netlists and constraints, written before extraction drops the router's patches;
+# then the parasitics, read once for each corner
+proc write_final_views {} {
+  global build_dir rc_rules
+  write_db [file join $build_dir final.odb]
+  write_def [file join $build_dir final.def]
+  write_verilog [file join $build_dir final.v]
+  write_verilog -include_pwr_gnd [file join $build_dir final_power.v]
+  write_sdc [file join $build_dir final.sdc]
+  set options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : {}}]
+  extract_parasitics -ext_model_file $rc_rules {*}$options
+  write_spef [file join $build_dir final.spef]
+  foreach corner {slow fast} { read_spef -corner $corner [file join $build_dir final.spef] }
+}
+
+proc router_violations {name} {
+  set channel [open [report_file $name]]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+proc signal_wire_length {} {
+  set length 0.0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { set length [expr {$length + [microns [$wire getLength]]}] }
+  }
+  return $length
+}

@@ -3,6 +3,10 @@ source flow/lib/platform.tcl
 read_lef $tech_lef
 foreach lef [cell_lefs] { read_lef $lef }
 foreach lef [macro_lefs] { read_lef $lef }
+# abstracts of hardened blocks, for a picture of the level above them
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) { read_lef $lef }
+}
 read_def $::env(DEF)
 
 # cells and macros without taps and supply straps, a tenth of a micron to the pixel

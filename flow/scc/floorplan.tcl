@@ -96,11 +96,11 @@ foreach entry $slices {
 # rows only in the spine
 # Rows in the channels would be narrower than the tap pitch and get no taps, so pieces under 14 um are dropped.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_keepout -halo_width_y $macro_keepout -row_min_width 14
+  -halo_width_x $macro_keepout -halo_width_y $pin_edge_keepout -row_min_width 14
 
 # top pins
-set spine_low [expr {$spine_bottom + $macro_keepout}]
-set spine_high [expr {$spine_top - $macro_keepout}]
+set spine_low [expr {$spine_bottom + $pin_edge_keepout}]
+set spine_high [expr {$spine_top - $pin_edge_keepout}]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set west_pins [concat rst_n key_valid key_ready \
   [lmap bit [lsort -dictionary [get_ports key_data*]] { get_name $bit }]]

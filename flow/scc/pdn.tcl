@@ -27,3 +27,57 @@ define_pdn_grid -name slices -macro -cells scc_slice -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
+
+# strap ends at the slices
+# pdngen runs every second M5 strap of the spine out to an M8 strap that crosses the spine's edge, to
+# within a track of the slices' pin edges. A pin above such a strap has no room to turn onto M4, and
+# the router then enters it from M6, where pins one track apart break the M6 end-of-line and V5
+# spacing rules. Each spine strap is cut back to the rows, together with the via stack to M8 on the
+# part cut away; the strap still meets the M8 straps that cross the spine.
+set strap_end [[[ord::get_db_tech] findLayer M5] getWidth]
+set rows_low inf
+set rows_high -inf
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  set rows_low [expr {min($rows_low, [$box yMin])}]
+  set rows_high [expr {max($rows_high, [$box yMax])}]
+}
+set strap_low [expr {$rows_low - $strap_end}]
+set strap_high [expr {$rows_high + $strap_end}]
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    set straps {}
+    set stack {}
+    foreach box [$swire getWires] {
+      set layer [expr {[$box isVia] ? "" : [[$box getTechLayer] getName]}]
+      if {$layer eq "M5" && [$box getDY] > [$box getDX] && ([$box yMin] < $strap_low || [$box yMax] > $strap_high)} {
+        lappend straps $box
+      } elseif {$layer in {"" M6 M7}} {
+        lappend stack $box
+      }
+    }
+    foreach strap $straps {
+      set x0 [$strap xMin]
+      set x1 [$strap xMax]
+      set y0 [$strap yMin]
+      set y1 [$strap yMax]
+      set kept {}
+      foreach box $stack {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && ($y < $strap_low || $y > $strap_high)} {
+          odb::dbSBox_destroy $box
+        } else {
+          lappend kept $box
+        }
+      }
+      set stack $kept
+      odb::dbSBox_create $swire [$strap getTechLayer] $x0 [expr {max($y0, $strap_low)}] \
+        $x1 [expr {min($y1, $strap_high)}] STRIPE
+      odb::dbSBox_destroy $strap
+      incr trimmed
+    }
+  }
+}
+puts "spine straps cut back to the rows: $trimmed"

@@ -17,8 +17,10 @@ source flow/scan/stitch.tcl
 buffer_ports
 
 # electrical repair and legalization
+# scan_en is held by case analysis in both modes, so repair leaves its port net alone unless asked,
+# and it drives every scan flop.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 check_placement -verbose
 

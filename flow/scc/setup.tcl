@@ -16,6 +16,67 @@ proc read_slice_views {} {
   }
 }
 
+# Clock tree delay inside the slice, from its register clock pins' max_clock_tree_path in the corner's
+# view, at the given slew of the edge at its clk pin.
+proc slice_insertion {corner slew} {
+  set channel [open [file join $::slice_views scc_slice_$corner.lib]]
+  set text [read $channel]
+  close $channel
+  if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+    fail "the $corner slice view has no max_clock_tree_path"
+  }
+  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
+  if {![regexp $pattern $text -> index]} {
+    fail "the $corner slice view has no template $template"
+  }
+  set slews [split $index ,]
+  set delays [split $values ,]
+  for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
+  set low [lindex $slews [expr {$i - 1}]]
+  set high [lindex $slews $i]
+  set share [expr {($slew - $low) / ($high - $low)}]
+  expr {[lindex $delays [expr {$i - 1}]] + $share * ([lindex $delays $i] - [lindex $delays [expr {$i - 1}]])}
+}
+
+# rising clock edge at a pin, midway between its early and late arrival at the corner
+proc clock_arrival {pin corner} {
+  tee -quiet -variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+  if {![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    fail "no rising clock edge at $pin at the $corner corner"
+  }
+  expr {($early + $late) / 2}
+}
+
+# slice clocks against the top's registers, with the slice's registers at clk pin plus insertion
+proc report_slice_clocks {name} {
+  global slice_clock_pin
+  set lines [list [format "%-20s %6s %8s %8s %8s %8s %8s" slice corner pin slew inside slice top]]
+  foreach corner {slow fast} {
+    set top [mean_clock_arrival clk $corner]
+    foreach inst [macro_instances] {
+      set pin [$inst getName]/$slice_clock_pin
+      set arrival [clock_arrival $pin $corner]
+      set slew [get_property [get_pins $pin] actual_rise_transition_max]
+      set inside [slice_insertion $corner $slew]
+      lappend lines [format "%-20s %6s %8.1f %8.1f %8.1f %8.1f %8.1f" [$inst getName] $corner \
+        $arrival $slew $inside [expr {$arrival + $inside}] $top]
+    }
+  }
+  write_report $name [join $lines "\n"]
+}
+
+# constraints with the clock tree built
+# The slices' test pins held by case analysis draw one warning (STA-3793) at the first timing update of
+# a session. The constraints are read and timed once before the checked read, so that the check sees
+# only faults of the constraints themselves.
+proc read_tree_constraints {} {
+  read_sdc $::sdc_func
+  worst_slack -max
+  set ::clock_tree_built 1
+  read_constraints $::sdc_func
+  set_propagated_clock [all_clocks]
+}
+
 # outline
 # Two rows of slices face a spine across the full width. The die is a 2:1 rectangle whose height is a
 # whole number of rows, and the channels between the slices of a row take what the width leaves.
@@ -23,6 +84,9 @@ set floorplan_aspect 2.0
 set floorplan_aspect_tolerance 0.02
 set channel_max 12.0
 set macro_keepout 2.16
+# Rows, and the spine's M5 straps cut back to them, end 16 rows short of the slices' pin edges, so
+# that wires from pins one track apart have room to turn onto M4.
+set pin_edge_keepout 4.32
 set utilization_max 0.60
 
 # pins by edge
@@ -48,6 +112,27 @@ set bump_point_step 2.0
 
 # placement
 set place_density 0.6
+
+# clock tree
+set clock_wire_layer M5
+set clock_layer_min M4
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+# Unbounded, the tree builder spends skew on setup, and the tree then took twice the hold buffers.
+set clock_max_skew 30
+set slice_clock_pin clk
+
+# timing repair, in ps
+# Flat timing reads the top's own hold paths as the top's run does, so the top keeps a smaller hold
+# margin than the slice. Each ps of margin on the 192 key inputs costs their setup as much.
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 60
+
+# global route
+set overflow_limit 10
 
 # scan
 # Chains 64 to 77 take the core flops and 78 and 79 the apb_pclk flops; the constraints follow this split.
