@@ -40,7 +40,8 @@ $(eval $(call layout_stage,scc_slice,floorplan,$(SLICE)/synth/scc_slice.v,flow/s
 $(eval $(call layout_stage,scc_slice,place,$(SLICE)/floorplan.odb,flow/scc_slice/regions.tcl $(wildcard flow/scan/stitch.tcl)))
 $(eval $(call layout_stage,scc_slice,cts,$(SLICE)/place.odb,))
 $(eval $(call layout_stage,scc_slice,route,$(SLICE)/cts.odb,))
-$(eval $(call layout_stage,scc_slice,final,$(SLICE)/route.odb,))
+$(eval $(call layout_stage,scc_slice,eco,$(SLICE)/route.odb,))
+$(eval $(call layout_stage,scc_slice,final,$(SLICE)/eco.odb,))
 
 # gds: cell layouts merged under the final def; the sram macros stay as abstracts
 $(SLICE)/scc_slice.gds: $(SLICE)/final.odb flow/lib/stream.py flow/lib/platform.tcl
@@ -75,6 +76,11 @@ route-slice: $(SLICE)/final.odb $(SLICE)/route.png
 gds-slice: $(SLICE)/scc_slice.gds
 views-slice: $(SLICE)/views/scc_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE)/views/scc_slice_$(corner).lib)
 slice: place-slice
+
+# the README's picture, a reduced copy of the routed slice's
+.PHONY: readme-picture
+readme-picture: $(SLICE)/route.png
+	convert $< -resize 760x doc/images/scc_slice_route.png
 
 # top, which reads the slice's views
 .PHONY: top

@@ -154,9 +154,10 @@ same way (R3).
      - high
      - None at the required outline: three arrangements overflow (runs slice
        placement 01 to 03). The 50% target is listed as missed, and the
-       outline is set at RTL freeze to the smallest 1.5:1 outline that
-       routes.
-     - runs slice placement 01, 02 and 03 and the outline study
+       outline is frozen at 187.92 x 125.28 um, the smallest 1.5:1 outline
+       at which the base netlist routed without overflow (26.6%).
+     - runs slice placement 01, 02 and 03, the routing study and the
+       frozen outline runs
    * - R3-2
      - With the candidate pins beneath the template macros and the command
        pins beneath the rule macros, the template write data and the rule

@@ -74,7 +74,10 @@ separate flop records ``key_valid`` and ``key_ready`` together. B1 stands at
 the spine centre to halve its longest wire to a slice.
 
 Register 4 is deliberately short in this revision. The final RTL drop puts
-its compare-and-swap there at unchanged latency.
+its compare-and-swap there at unchanged latency. Each way of a slice holds its
+own copy of register 4 (the write word) and of the key in register 5, beside
+its macros, because the two ways' macros face opposite channels and one
+register for both could not reach either in the cycle.
 
 The final merge is decided at register 11, from the hits and priorities of
 the column merges, and its select is held in eight copies at the spine
@@ -227,17 +230,20 @@ reset added as above.
 Slice floorplan
 ---------------
 
-The slice is a rectangle of aspect 1.5:1 routed on M1 to M5. Its outline is
-fixed at RTL freeze at 50% utilization of the base netlist after scan
-insertion, where utilization is the standard-cell area over the core area
-less the macro area. The core area is then
+The slice is a rectangle of aspect 1.5:1 routed on M1 to M5. The
+requirement fixes its outline at RTL freeze at 50% utilization of the base
+netlist after scan insertion, where utilization is the standard-cell area
+over the core area less the macro area. The core area is then
 
    A = 10,286 + 2 x (cell area) um2,
 
-and the width is the square root of 1.5 A. For 4,000 um2 of cells this gives
-about 166 x 111 um. The exact outline is taken from the run at RTL freeze and
-recorded in the run records. The final drop raises the utilization to about
-54% in the same outline.
+and the width is the square root of 1.5 A, about 159 x 106 um for the
+base netlist. That outline does not route with the macro row below (design
+review R3-1). The outline is frozen at 187.92 x 125.28 um, the smallest
+1.5:1 outline at which the base netlist routed without overflow and met
+timing (run record Slice at the frozen outline), where the scan netlist
+fills 26.6% of the core. The 50% target is a listed miss. The final drop
+adds about 8% of cells in the same outline.
 
 All signal pins are on the long edge that faces the spine of the top, spread
 over its whole width. A register strip about 17 to 20 um deep runs along that
@@ -261,17 +267,14 @@ channel 2, template syndromes and correction
 third template                                        channel 2
 ==================================================  =========
 
-The macros take 133.4 um of the width and leave about 32 um for the three
-channels. Each channel is sized by the vertical wires that leave its mouth,
-about 470 for a rule channel and about 1,000 for the template channel. The
-template logic also uses the open area beneath the third template. The
-deepest column, the stacked templates at 93.6 um, fits in front of the
-register strip within about 111 um.
-
-The first placement of the slice checks the channel widths. If the row does
-not fit at 50% utilization, the arrangement is revised and the utilization
-kept. Macro positions are set from the congestion map, and the reasons are
-recorded in the run records.
+The macros take 133.4 um of the width. At the frozen outline they leave
+52.4 um for the three channels, 13.77 um each for the rule channels, which
+face 548 macro pins each, and 24.73 um for the template channel. Each way's
+syndromes, correction and compare are fenced into its channel. The template
+logic also uses the open area beneath the third template. Stacked macros
+stand 0.96 um apart, so that the wires to the end pins of both keep their
+spacing. Macro positions and channel widths follow the
+congestion maps, and the reasons are recorded in the run records.
 
 Top floorplan
 -------------

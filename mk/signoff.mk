@@ -5,7 +5,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff-steps
 SIGNOFF_JOBS ?= 4
 SIGNOFF_BUILD := gds-slice views-slice gds-top
 SIGNOFF_RUNS := signoff-run-scc_slice signoff-run-scc
-SIGNOFF_OWN := flat-timing flat-timing-case \
+SIGNOFF_OWN := flat-timing flat-timing-case outline-utilization-slice \
   final-utilization-slice final-utilization-top final-vt-share-slice final-vt-share-top \
   final-floorplan-slice final-floorplan-top \
   scan-flush-slice scan-flush-top scan-flush-bad-case \
@@ -73,6 +73,13 @@ final-floorplan-$(1): $(2)
 	  FLOORPLAN_DEF=$(2) FLOORPLAN_LEFS="$(3)" FLOORPLAN_SETTINGS=$(4) openroad -exit -no_splash scripts/check_floorplan.tcl)
 endef
 $(eval $(call final_checks,slice,$(SLICE)/final.def,$$(CI_LEFS),flow/scc_slice/setup.tcl))
+
+# the slice outline against the specification's utilization, on the floorplan
+.PHONY: outline-utilization-slice
+outline-utilization-slice: $(SLICE)/floorplan.odb
+	@$(call expect_run,$(SIGNOFF_LOGS)/outline-utilization-slice.log,0,^PASS utilization: ,\
+	  LAYOUT_DEF=$(SLICE)/floorplan.def LAYOUT_LEFS="$(CI_LEFS)" LAYOUT_SETTINGS=flow/scc_slice/outline_target.tcl \
+	  openroad -exit -no_splash scripts/utilization.tcl)
 $(eval $(call final_checks,top,$(TOP)/final.def,$$(TOP_LEFS),flow/scc/setup.tcl))
 
 # models for the netlist simulations

@@ -223,12 +223,13 @@ proc global_route_within {limit} {
 }
 
 # Slew and capacitance are repaired with a margin on global routes, because extraction after
-# detailed routing reads longer wires and would leave an ECO many nets to reroute.
+# detailed routing reads longer wires (slews up to 536 ps against 320 at a margin of 15%) and would
+# leave an ECO many nets to reroute.
 proc repair_on_global_routes {} {
   global setup_margin hold_margin hold_buffer_percent
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design -slew_margin 15 -cap_margin 15
+  repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement

@@ -58,6 +58,31 @@ if {![llength $leaf_arrivals]} { fail "the clock tree has no register leaves" }
 set register_arrival [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
 set latest [expr {$register_arrival - $sram_clock_lead}]
 
+# Each macro clock buffer draws about 23 uW and sits at the row ends beside the macros, where the thin
+# M1 and M2 rails reach the next strap only after several um. It is put under the nearest strap pair
+# whose vias reach the rails, which is where the drop is least.
+proc strap_beside {x} {
+  set blocked {}
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[microns [$box xMin]] - $::macro_keepout}] [expr {[microns [$box xMax]] + $::macro_keepout}]]
+  }
+  set core [[block] getCoreArea]
+  set pair_center [expr {($::strap_width + $::strap_spacing) / 2}]
+  set best {}
+  for {set strap [expr {[microns [$core xMin]] + $::strap_offset}]} {$strap < [microns [$core xMax]]} {set strap [expr {$strap + $::strap_pitch}]} {
+    set center [expr {$strap + $pair_center}]
+    set free 1
+    foreach span $blocked {
+      lassign $span left right
+      if {$center > $left - 0.5 && $center < $right + 0.5} { set free 0; break }
+    }
+    if {$free && ($best eq "" || abs($center - [microns $x]) < abs($best - [microns $x]))} { set best $center }
+  }
+  if {$best eq ""} { fail "no strap outside the macros" }
+  return [expr {int($best * [[block] getDbUnitsPerMicron])}]
+}
+
 set hang_text [list [format "register leaves at %.1f ps, macro buffers hung on nets up to %.1f ps" $register_arrival $latest]]
 set index 0
 foreach iterm $sram_clock_pins {
@@ -80,7 +105,7 @@ foreach iterm $sram_clock_pins {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffer_net
   $iterm connect $buffer_net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setLocation [expr {[strap_beside $pin_x] - [[$buffer getMaster] getWidth] / 2}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
   foreach way {0 1} {
     if {[string match "g_way*${way}*" [$inst getName]]} { [[block] findGroup "way${way}_logic"] addInst $buffer }
@@ -93,13 +118,7 @@ detailed_placement
 write_report sram_clocks.rpt [join $hang_text "\n"]
 
 # timing repair
-estimate_parasitics -placement
-repair_clock_nets
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-check_placement -verbose
+repair_after_tree
 
 # checks
 check_macros
@@ -109,12 +128,7 @@ check_supplies
 estimate_parasitics -placement
 write_report cts_utilization.rpt [report_utilization]
 report_clock_skew > [report_file cts_skew.rpt]
-report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded > [report_file cts_setup.rpt]
-report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded > [report_file cts_hold.rpt]
-write_report cts_timing.rpt [join [list \
-  [format "setup wns, slow  %8.1f ps" [worst_slack -max -corner slow]] \
-  [format "setup tns, slow  %8.1f ps" [total_negative_slack -max -corner slow]] \
-  [format "hold wns, fast   %8.1f ps" [worst_slack -min -corner fast]] \
-  [format "hold tns, fast   %8.1f ps" [total_negative_slack -min -corner fast]]] "\n"]
+report_stage_paths cts
+write_report cts_timing.rpt [join [timing_lines] "\n"]
 
 save_stage cts

@@ -98,7 +98,7 @@ dict for {slot entry} $macro_row {
     set y [snap_down [expr {$top - $height}] 0.048]
     place_macro -macro_name [$inst getName] -location [list [snap_up $x 0.001] $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set top [microns [lindex [$inst getOrigin] 1]]
+    set top [expr {[microns [lindex [$inst getOrigin] 1]] - $macro_stack_gap}]
   }
   set x [expr {$x + [microns [[[lindex $stack 0] getMaster] getWidth]]}]
 }

@@ -7,18 +7,20 @@ set netlist [file join $build_dir synth scc_slice.v]
 set sdc_func flow/scc_slice/func.sdc
 
 # outline
-# The outline is a 1.5:1 rectangle at 50% utilization of the netlist with its scan flops. Until the
-# outline is frozen it is derived from the netlist; once frozen, outline holds the die's width and height.
-# SLICE_OUTLINE (die width and height) overrides the derived outline for a routability study.
-set outline [expr {[info exists ::env(SLICE_OUTLINE)] ? $::env(SLICE_OUTLINE) : {}}]
+# The outline is frozen at 187.92 x 125.28 um (1.5:1), the smallest at which the netlist routed
+# without overflow (run records Slice routing study and Slice at the frozen outline). The required
+# 50% of the scan netlist (158.76 x 105.84 um) does not route and stands as a listed miss.
+# SLICE_OUTLINE (die width and height) overrides it for a study, and an empty SLICE_OUTLINE derives
+# the outline from the netlist at the target utilization.
+set outline [expr {[info exists ::env(SLICE_OUTLINE)] ? $::env(SLICE_OUTLINE) : {187.92 125.28}}]
 set floorplan_aspect 1.5
 set target_utilization 0.50
 set core_margin 1.08
 set outline_step 1.08
 
 # floorplan check
-# The outline is sized at 50% of the scan netlist; port buffers and repair bring the placed slice to
-# about 54%, hence the placed limit.
+# The placed limit keeps room for port buffers, the clock tree and repair at the required outline,
+# where the scan netlist fills 50% and the placed slice about 54%.
 set floorplan_aspect_tolerance 0.02
 set utilization_max 0.55
 set pin_edges {
@@ -26,9 +28,9 @@ set pin_edges {
 }
 set supply_layers {M5}
 set macro_layer_max M4
-# channel widths as the floorplan splits the free width of the required outline; the channels hold
+# channel widths as the floorplan splits the free width of the frozen outline; the channels hold
 # logic, unlike the top's
-set channel_widths {5.508 6.318 11.394}
+set channel_widths {13.77 13.77 24.732}
 
 # routing
 # M1 is open to signal routes because the channels between the macros are short of vertical tracks.
@@ -64,17 +66,24 @@ set macro_row {
   template_last {fakeram7_64x256 templates.g_ram*2*.ram.ram R0}
 }
 
-# wires that leave each channel's mouth, counted on a placement with the ways fenced, for the split
-# of the free width
-set channel_wires {channel0 500 channel1 570 channel2 1020}
+# wires that leave each channel's mouth, counted on a placement with the ways fenced (500, 570 and
+# 1020), set the first split of the free width
+# Channels 0 and 1 each face 548 macro pins and need the same width. At 178.2 x 118.8 um global routing
+# overflowed on M4 along the pin walls of channel 0 at 10.15 um, of channel 1 at 11.23 um and of
+# channel 2 at 19.39 um (run record Slice at the frozen outline).
+set channel_wires {channel0 570 channel1 570 channel2 1020}
 set macro_keepout 1.08
+# Stacked macros stand 20 M4 tracks apart. Abutted, a wire to the end pin of one macro met the other
+# macro's obstruction, and four tracks apart the pins of both crowded the same gcells (3 and 26
+# router markers at the frozen outline).
+set macro_stack_gap 0.96
 
 # placement
-# Fences keep each way's logic in its own channel. They cut the wires between channels in the larger
-# study outlines but cost about 400 ps at the required outline, where the channels are too narrow for
-# the logic, so they are off unless SLICE_FENCES is 1.
+# Fences keep each way's logic in its own channel, which cuts the wires between channels. At the
+# required outline they cost about 400 ps, because the channels there are too narrow for the logic,
+# so SLICE_FENCES=0 turns them off for a study.
 set place_density 0.62
-set channel_fences [expr {[info exists ::env(SLICE_FENCES)] ? $::env(SLICE_FENCES) : 0}]
+set channel_fences [expr {[info exists ::env(SLICE_FENCES)] ? $::env(SLICE_FENCES) : 1}]
 
 # clock tree
 set macro_clock_pin clk
