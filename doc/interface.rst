@@ -414,6 +414,8 @@ To insert rule ``R``:
 4. Else the insert fails.
 
 The SRAM contents are undefined after power-up and kept by every reset.
+They are also undefined after scan shift, because the macro enables and
+write data come from scan flops and the shifted values write the tables.
 Software writes every rule entry, with the valid bit clear where no rule
 stands, and every template a rule can name, before it enables a slice.
 Until then the slice can report error events from the unwritten entries.

@@ -91,11 +91,15 @@ round the crowded pin walls::
   after: 15 slew and 0 capacitance misses
   setup wns, slow     -41.1 ps        (before the round +76.9 ps)
 
-The stage now runs a round only for a timing miss or a router marker, and
-routes again the nets of any marker that a round leaves, twice at most.
-Repair on global routes keeps a 30% slew and capacitance margin.
+The stage now runs a round only for a timing miss or a router marker. Two
+changes were tried and taken back: second and third rounds for the markers
+that a round leaves (18, then 25, then 33 markers), and repair buffers that
+join the fence of the cells they connect (14 slew misses after extraction
+and 5 router markers, against 3 and none, because the buffers crowded the
+channels' pin walls). Repair on global routes keeps a 30% slew and
+capacitance margin.
 
-Final layout (run 13)
+Final layout (runs 13 and 15)
 ---------------------
 
 ==========================  =========================================
@@ -114,7 +118,8 @@ final size                  29,185 logic cells, 4,449 flops, 33.6%,
 wire                        284,609 um
 ==========================  =========================================
 
-The whole flow from synthesis to the views takes about ten minutes on four
-threads, most of it in detailed routing. At this outline the scan netlist
+Run 15 repeated run 13 from the committed scripts with the same result to
+the um of wire. The whole flow from synthesis to the views takes about six
+to ten minutes on four threads, most of it in detailed routing. At this outline the scan netlist
 fills 26.6% of the core, against the specification's 50%, which stays a
 listed miss, as do the three slew misses.

@@ -1780,14 +1780,17 @@ module scc_tb;
     // Both resets at their minimum length from a random state. Inputs, the
     // phase between the clocks and the assertion times are random. The state
     // inside the design is random only where the simulator starts it so.
-    task automatic both_resets();
+    // With shift set, scan_en and test_mode are random as well. In a netlist
+    // that shifts the chains, and the macro enables then write scan data into
+    // the tables, so only a run whose tables are still unknown sets it.
+    task automatic both_resets(bit shift);
       real core_delay;
       real apb_delay;
       descriptor_t first;
       int count;
       random_key_inputs = 1;
       random_apb_inputs = 1;
-      random_scan = 1;
+      random_scan = shift;
       #($urandom_range(20000, 60000) / 1000.0);
       random_scan = 0;
       scan_en = 1'b0;
@@ -1979,7 +1982,7 @@ module scc_tb;
       $display("reset_min: apb_pclk phase %0.3f ns", apb_phase);
       rst_n = 1'b1;
       apb_presetn = 1'b1;
-      both_resets();
+      both_resets(1);
       clear_entry_zero();
       load_catch_all(slice, 7);
       set_enables(SLICES'(1 << slice));
@@ -2009,7 +2012,7 @@ module scc_tb;
       sweep_rule(slice + 1, 9);
 
       // both resets again, from the state the sweeps left
-      both_resets();
+      both_resets(0);
       clear_entry_zero();
       load_catch_all(slice, 7);
       set_enables(SLICES'(1 << slice));

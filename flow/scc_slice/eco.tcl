@@ -109,17 +109,6 @@ if {$timing_misses || [llength $route_markers]} {
   lappend round_lines [format "round 1: %d cells changed, %d nets rerouted, %d router markers left" \
     [llength $changed_cells] [dict size $reroute] [router_violations eco_drc.rpt]]
 
-  # markers left by the round's routing: their nets are routed again, twice at most
-  for {set round 2} {$round <= 3 && [router_violations eco_drc.rpt]} {incr round} {
-    set nets [lmap name [marker_nets eco_drc.rpt] { [block] findNet $name }]
-    remove_fillers
-    global_route -start_incremental
-    destroy_wires $nets
-    global_route -end_incremental -allow_congestion
-    route_changes eco_drc.rpt
-    lappend round_lines [format "round %d: %d nets rerouted, %d router markers left" $round [llength $nets] \
-      [router_violations eco_drc.rpt]]
-  }
 } else {
   file copy -force [report_file route_drc.rpt] [report_file eco_drc.rpt]
   lappend round_lines "no round: timing met and no router markers"
