@@ -10,6 +10,9 @@ PNR_THREADS ?= 4
 # counted in the route stage's report, so extraction goes on and the final timing stays readable
 export EXTRACT_OPTIONS := -allow_connection_faults
 
+# global-route estimates by the extraction rules, for set_extraction_estimates in flow/lib/common.tcl
+export ESTIMATE_HOOK := $(abspath tools/estimates.tcl)
+
 # synthesize: top, netlist, constraints, sources
 define synthesize
 	@mkdir -p $(dir $(2))
