@@ -200,13 +200,49 @@ proc report_stage_paths {stage {count 10}} {
   report_checks -corner fast -path_delay min -group_path_count $count -format full_clock_expanded > [report_file ${stage}_hold.rpt]
 }
 
+# global-route parasitics from the extraction rules, where the layout tool takes them from a hook
+proc set_extraction_estimates {} {
+  if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} { source $::env(ESTIMATE_HOOK) }
+}
+
+# cells by name, to tell the ones that a repair adds
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[block] getInsts] { dict set names [$inst getName] 1 }
+  return $names
+}
+
+# Repair buffers join no fence, so the legalizer moves one that lands inside a fence out of it, up to
+# 80 um from its net. Where a level sets fence_repair_buffers, a new cell that connects to the cells
+# of one fence only joins that fence. The slice leaves it off: its fenced channels, crowded by their
+# macro pins, then took the buffers and routed worse (run record Slice at the frozen outline).
+proc fence_new_cells {before} {
+  if {![info exists ::fence_repair_buffers] || !$::fence_repair_buffers} return
+  foreach inst [[block] getInsts] {
+    if {[dict exists $before [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+    set groups {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if {$group ne "NULL"} { lappend groups [$group getName] }
+      }
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1} { [[block] findGroup [lindex $groups 0]] addInst $inst }
+  }
+}
+
 proc repair_after_tree {} {
   global setup_margin hold_margin hold_buffer_percent
+  set before [cell_names]
   estimate_parasitics -placement
   repair_clock_nets
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  fence_new_cells $before
   detailed_placement
   check_placement -verbose
 }
@@ -227,11 +263,13 @@ proc global_route_within {limit} {
 # leave an ECO many nets to reroute.
 proc repair_on_global_routes {} {
   global setup_margin hold_margin hold_buffer_percent
+  set before [cell_names]
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  fence_new_cells $before
   detailed_placement
   global_route -end_incremental -congestion_report_file [report_file route_congestion_incremental.rpt]
 }

@@ -15,6 +15,10 @@ set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_l
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
+
+# The port budgets count from the register nearest the mean clock arrival, so the wires are estimated
+# before the constraints are read, and that register is chosen on loaded wires.
+estimate_parasitics -placement
 read_tree_constraints
 estimate_parasitics -placement
 report_cts -out_file [report_file cts_tree.rpt]

@@ -11,6 +11,11 @@ check_supplies
 
 write_final_views
 
+# The port budgets count from the register nearest the mean clock arrival of the extracted layout, and the
+# loads of a second reading are timed right only once the parasitics are read again.
+read_tree_constraints
+foreach corner {slow fast} { read_spef -corner $corner [file join $build_dir final.spef] }
+
 # reports
 write_report final_utilization.rpt [report_utilization]
 report_stage_paths final 20

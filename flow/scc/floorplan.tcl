@@ -131,11 +131,13 @@ foreach pin $north_pins {
   set x [expr {$x + $north_step}]
 }
 
-# Pins take every second track of M4 and M6 unless the spine is too short for the header, as with six slices.
+# The pins on M4 and M6 keep as many tracks apart as lets the header fill nine tenths of the east edge of
+# the spine, every track with six slices. Header pins packed into a third of that edge crowded their port
+# buffers and output registers into a few gcells, which the router could not finish.
 set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
 set m6_pitch [expr {[[[ord::get_db_tech] findLayer M6] getPitch] / double($dbu)}]
-set slots [expr {int(($spine_high - $spine_low) / (2 * $m4_pitch) + ($spine_high - $spine_low) / (2 * $m6_pitch))}]
-set spacing [expr {[llength $east_pins] < 0.9 * $slots ? 2 : 1}]
+set tracks [expr {($spine_high - $spine_low) / $m4_pitch + ($spine_high - $spine_low) / $m6_pitch}]
+set spacing [expr {max(1, int($tracks / (1.1 * [llength $east_pins])))}]
 place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance $spacing -min_distance_in_tracks
 
 # spine regions
@@ -231,9 +233,12 @@ if {$slice_count % 2} {
   make_region east {final_hit* final_payload* u_final_gate.* u_builder.*} [expr {$die_width - $slice_width}] $die_width \
     0 [expr {$spine_bottom - $macro_keepout}]
 } else {
+  # The box spans the header pins and stops short of the east edge, where the port buffers stand by their pins.
   set east_width [band_width {final_hit* final_payload* u_final_gate.* u_builder.*}]
-  middle_region east {final_hit* final_payload* u_final_gate.* u_builder.*} [expr {$die_width - $east_width}] $die_width
-  lappend taken [list [expr {$die_width - $east_width}] $die_width]
+  set east_high [expr {$die_width - $port_buffer_strip}]
+  make_region east {final_hit* final_payload* u_final_gate.* u_builder.*} [expr {$east_high - $east_width}] $east_high \
+    $spine_low $spine_high
+  lappend taken [list [expr {$east_high - $east_width}] $die_width]
 }
 
 # The pair merge of columns 2p and 2p+1 stands over the channel between them, or under column 2p alone.

@@ -16,11 +16,21 @@ source flow/scan/stitch.tcl
 # port buffers, after stitching so that the scan ports get theirs too
 buffer_ports
 
-# electrical repair and legalization
-# scan_en is held by case analysis in both modes, so repair leaves its port net alone unless asked,
-# and it drives every scan flop.
+# electrical repair
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
+
+# test nets
+# Case analysis holds scan_en and test_mode in both modes, and the placement estimate gives a constant net
+# no wire, so repair sees no fault on their long nets to every scan flop, the slices and the clock gates.
+# Their case analysis is lifted for one repair, with a wide margin, because no later repair comes back to
+# constant nets.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 30
+read_constraints $sdc_func
+
+# legalization
 detailed_placement
 check_placement -verbose
 

@@ -98,6 +98,8 @@ set pin_edges {
 
 # spine regions, filled to about a third
 set region_density 0.35
+# free rows between the east box and the header pins, for the port buffers
+set port_buffer_strip 4.32
 
 # routing
 set routing_layer_min M2
@@ -130,6 +132,7 @@ set slice_clock_pin clk
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 60
+set fence_repair_buffers 1
 
 # global route
 set overflow_limit 10
