@@ -77,10 +77,11 @@ gds-slice: $(SLICE)/scc_slice.gds
 views-slice: $(SLICE)/views/scc_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE)/views/scc_slice_$(corner).lib)
 slice: place-slice
 
-# the README's picture, a reduced copy of the routed slice's
+# the pictures in doc/images, reduced copies of the routed slice's and top's
 .PHONY: readme-picture
-readme-picture: $(SLICE)/route.png
-	convert $< -resize 760x doc/images/scc_slice_route.png
+readme-picture: $(SLICE)/route.png $(BUILD)/scc/route.png
+	convert $(SLICE)/route.png -resize 760x doc/images/scc_slice_route.png
+	convert $(BUILD)/scc/route.png -resize 1000x doc/images/scc_route.png
 
 # top, which reads the slice's views
 .PHONY: top
