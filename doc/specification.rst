@@ -400,6 +400,26 @@ inputs, where the typical-view models need about 50 ps of hold at every
 corner (an estimate), and can reach several thousand cells a slice. Both
 counts and the choice of N are recorded in the run records.
 
+RTL freeze
+----------
+
+The base RTL is frozen at commit 9c09a94, whose last change gave each way of
+a slice its own copies of register 4 and of the key in register 5 after the
+first routed slice at the frozen outline missed setup by 669.9 ps (run
+record Slice at the frozen outline). From then on an RTL change needs a
+reason from a report, a review or a failing test, and its commit says so.
+
+==========  =======================  ============  =========================
+Level       Die                      Area          Run
+==========  =======================  ============  =========================
+slice       187.92 x 125.28 um       23,542.6 um2  Slice at the frozen outline
+top         787.32 x 393.66 um       309,936 um2   default build, top run 5
+==========  =======================  ============  =========================
+
+The slice outline misses the required 50% utilization (26.6% of the core
+with the scan netlist), as Slice floorplan explains. The top is a 2:1
+rectangle around two rows of four slices with 11.88 um channels.
+
 Final RTL drop
 --------------
 

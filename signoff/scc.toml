@@ -45,3 +45,32 @@ reason = "scan flops and the top's own chains are inserted after the floorplan; 
 what = "unread_input"
 names = ["apb_penable", "apb_pprot"]
 reason = "the APB response is registered in the setup cycle, so the enable is not needed, and protection is accepted and ignored"
+
+# clock-domain crossings between the APB and core domains (Interface, Table writes and Counters)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_control.acknowledge"]
+reason = "four-phase request and acknowledge of a table operation, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_apb_sync.first", "u_core_reset_sync.first"]
+reason = "the core reset is asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset_core_sync.first", "u_apb_reset_sync.first"]
+reason = "the APB reset is asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.g_stage[*].stage_word", "u_apb.cmd_target", "u_apb.cmd_slice", "u_apb.raw", "u_apb.op", "u_apb.cmd_addr"]
+reason = "staging words and command fields, held by the APB domain while the request is open and captured by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.corrected_copy", "u_counters.enables_copy", "u_counters.errcap_addr_copy", "u_counters.errcap_slice_copy", "u_counters.errcap_table_copy", "u_counters.errcap_valid_copy", "u_counters.headers_copy", "u_counters.hits_copy", "u_counters.uncorrectable_copy", "u_counters.words_copy"]
+to = ["u_apb.apb_prdata"]
+reason = "snapshot copies, loaded in the core domain before the acknowledge rises and held until the next operation, which the APB domain cannot start before the synchronized acknowledge has fallen"
