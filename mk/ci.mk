@@ -8,7 +8,7 @@ CI_STEPS := model-tests signoff-scc signoff-scc_slice place-slice equiv-slice \
 CI_AFTER_PLACE := equiv-slice early-scc_slice floorplan-slice utilization-slice vt-share-slice
 CI_LOGS := build/ci
 CI_JOBS ?= 4
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci
 ci:

@@ -327,7 +327,7 @@ foreach inst $macros {
     set kept {}
     foreach channel $channels {
       lassign $channel cx0 cx1 cy0 cy1
-      if {$cx0 == $ax1 && $cx1 == $bx0 && $cy0 <= $high && $cy1 >= $low} {
+      if {$cx0 == $ax1 && $cx1 == $bx0} {
         set low [expr {min($low, $cy0)}]
         set high [expr {max($high, $cy1)}]
       } else {
@@ -337,7 +337,8 @@ foreach inst $macros {
     set channels [concat $kept [list [list $ax1 $bx0 $low $high]]]
   }
 }
-# Macros that abut leave no channel, and macros stacked beside one channel share it.
+# Macros that abut leave no channel, and macros stacked beside one channel share it, with or without
+# a gap between them.
 set channels [lsort -integer -index 0 $channels]
 set widths [lmap channel $channels { um [expr {[lindex $channel 1] - [lindex $channel 0]}] }]
 if {[info exists channel_widths]} {

@@ -28,9 +28,10 @@ set pin_edges {
 }
 set supply_layers {M5}
 set macro_layer_max M4
-# channel widths as the floorplan splits the free width of the frozen outline; the channels hold
-# logic, unlike the top's
-set channel_widths {13.77 13.77 24.732}
+# channel widths as the floorplan splits the free width of the frozen outline, the last channel
+# taking what the rounding of the others to the site width leaves; the channels hold logic, unlike
+# the top's
+set channel_widths {13.77 13.77 24.84}
 
 # routing
 # M1 is open to signal routes because the channels between the macros are short of vertical tracks.
