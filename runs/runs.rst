@@ -139,3 +139,83 @@ views and is an estimate.
      - 20 router, 64 M4.S.2
      - 3,561
      - slice-signoff-study
+   * - frozen outline run 1, 178.2 x 118.8
+     - slice
+     - global route
+     - +50.6 (tree)
+     - 0.0
+     - +10.0
+     - 62
+     - not routed
+     - 2,954 (scan netlist)
+     - slice-frozen-outline
+   * - frozen outline run 4, 181.44 x 120.96
+     - slice
+     - detailed route, stopped
+     - -843.7
+     - -10,539.8
+     - +6.2
+     - 46
+     - 19,528 after 5 iterations
+     - 2,954 (scan netlist)
+     - slice-frozen-outline
+   * - frozen outline run 5, 187.92 x 125.28
+     - slice
+     - extracted after routing
+     - -669.9
+     - not read
+     - +9.2
+     - 0
+     - 120 router
+     - 2,954 (scan netlist)
+     - slice-frozen-outline
+   * - frozen outline run 15, per-way copies
+     - slice
+     - final, extracted
+     - +76.9
+     - 0.0
+     - +8.1
+     - 0
+     - 0 router
+     - 4,226, 29,185 cells, 33.6%
+     - slice-frozen-outline
+   * - slice sign-off, frozen outline
+     - slice
+     - sign-off
+     - +73.4
+     - 0.0
+     - +7.9
+     - 0
+     - 0 router, 88 M4.S.2
+     - 4,226
+     - signoff-frozen
+   * - top run 4, frozen slice (study build)
+     - top
+     - final, extracted
+     - -17.3
+     - -167.7
+     - +5.4
+     - 0
+     - 0 router
+     - 60,477 cells
+     - top-route
+   * - top run 5, frozen slice (default build)
+     - top
+     - final, extracted
+     - -54.0
+     - -771.2
+     - -0.7
+     - 0
+     - 0 router
+     - 7,918, 59,535 cells
+     - top-route
+   * - flat timing, final layouts
+     - both
+     - flat, extracted
+     - -54.0
+     - -596.5
+     - -10.3
+     - n/a
+     - n/a
+     - n/a
+     - flat-timing

@@ -3,7 +3,13 @@ Top clock tree, routing and GDS
 
 The top was taken through its clock tree, routing, final stage and GDS
 first on the routing study's slice views (178.2 x 118.8 um), then on the
-frozen slice (187.92 x 125.28 um), in study build folders on eight threads.
+frozen slice (187.92 x 125.28 um), in study build folders on eight threads,
+and last (run 5) in the default build from the committed scripts on the
+slice of its whole sign-off run. Run 4 read the views of an earlier routing
+of the frozen slice (run 8 of the slice record, same outline and pins);
+run 5, on the final slice's views, came out 37 ps worse at the slow corner,
+with the mean clock arrival at 758 ps against 702 ps, and was not taken
+further in this pass.
 Sign-off figures are from ``signoff run signoff/scc.toml --only
 slack,electrical,clocks[,routing,placement,macros]`` on each build.
 
@@ -29,6 +35,7 @@ run                    flow setup  flow hold   markers   cells    sign-off
 2, study slice         -11.9 ps    +6.6 ps     65        49,750   setup -15.1 ps, 122 slew misses
 3, frozen slice        -45.0 ps    -0.2 ps     0         59,588   setup -30.2 ps on 20 endpoints
 4, frozen slice        -17.3 ps    +5.4 ps     0         60,477   setup -3.5 ps on 1 endpoint
+5, default build       -54.0 ps    -0.7 ps     0         59,535   whole run (Sign-off runs at the frozen outline)
 =====================  ==========  ==========  ========  =======  =====================================
 
 Causes and fixes

@@ -9,12 +9,14 @@ the rule's service path, lengths, checksum and flow-hash source port. It is
 built on ASAP7 for 943 ps (1.06 GHz) as a top level `scc` and a hardened mask
 slice `scc_slice` placed eight times, with 72 SRAM macros.
 
-![Slice at the required outline after placement](doc/images/scc_slice_place.png)
+![Routed slice](doc/images/scc_slice_route.png)
 
-The slice at 158.76 x 105.84 um after placement (run slice placement 02): the
-rule macros and templates stand in one row against the north edge, the
-register strip and all pins lie along the south edge that faces the top's
-spine.
+The slice routed at its frozen outline, 187.92 x 125.28 um (run 15 of the
+run record Slice at the frozen outline; the picture is made by `make
+readme-picture`, which also writes `doc/images/scc_route.png` of the routed
+top). The rule macros and templates stand in one row against the north
+edge, each way's logic is fenced into the channel that its macros face, and
+all pins lie along the south edge that faces the top's spine.
 
 ## Targets and results
 
@@ -22,31 +24,35 @@ spine.
 |---|---|---|---|
 | throughput | 1000 lookups per kilocycle less writes | 1000 | bench run workload |
 | latency, key accepted to header | at most 17 cycles | 14 | every bench run |
-| testbench, 12 runs | pass | pass, 19.6 s in Verilator | `signoff --only bench` |
-| coverage of lines and branches | 90% | pass | `signoff --only coverage` |
-| mutants, top draw | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | `signoff --only mutants` |
-| mutants, slice draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `signoff --only mutants` |
-| equivalence, placed slice netlist against RTL | proved | proved | `make ci` |
-| slice setup slack at placement, slow corner | within 5% of 943 ps | +26.0 ps | default flow, required outline |
-| slice utilization (scan netlist) | 50% | 49.4% | slice placement 02 |
-| slice routability at that outline | no overflow | 17,600 overflow | slice routing study |
-| smallest routable slice outline | 1.5:1 | 178.2 x 118.8 um (28.7%) | slice routing study |
-| slice routed at 178.2 x 118.8 um | signoff | -262.8 ps on one net, 20 router violations | slice routing study |
-| top outline | 2:1, channels at most 12 um | 670.68 x 335.34 um, 11.88 um | top placement 01 |
-| top setup slack at placement, slow corner | within 5% of 943 ps | +15.5 ps (real slice views) | top placement 03 |
-| SLVT share | at most 28% of cells | 2.6% (routed slice study) | slice routing study |
-| cells, N = 8 | about 183,000 | about 221,800 (estimate) | sizing record |
+| testbench, 12 runs | pass | pass on RTL and on the routed slice netlist (24 of 24) | slice sign-off |
+| coverage of lines and branches | 90% | pass | slice and top sign-off |
+| mutants | 26 of 30 and 14 of 20 | pass | slice sign-off, CI |
+| slice setup, slow corner | at least 0 | +73.4 ps | slice sign-off |
+| slice hold, fast corner | at least 0 | +7.9 ps | slice sign-off |
+| slice static IR drop | 0.5% per rail (slice share) | pass | slice sign-off |
+| slice slew | 320 ps | one pin at 364 ps (miss) | slice sign-off |
+| slice DRC | no rule beyond a stock block's | 88 M4.S.2 at fakeram pins (tool row) | slice sign-off |
+| slice outline | 1.5:1 at 50% of the scan netlist | 187.92 x 125.28 um at 26.6% (miss) | Slice at the frozen outline |
+| top outline | 2:1, channels at most 12 um | 787.32 x 393.66 um, 11.88 um | top run 5 |
+| top setup, slow corner | at least 0 | -51.6 ps on 63 endpoints (miss) | top sign-off |
+| top hold, fast corner | at least 0 | -2.7 ps on 1 endpoint (miss) | top sign-off |
+| top slew, capacitance, fanout | Liberty and SDC limits | pass | top sign-off |
+| flat timing, both modes and corners | no negative slack | setup -54.0 ps, hold -10.3 ps (miss) | Flat timing across the hierarchy |
+| SLVT share | at most 28% of cells | slice 0.9%, top 16.5%, 4.1% of all cells | final layouts |
+| cells, N = 8 | about 183,000 | 293,015 (8 x 29,185 + 59,535) | final layouts |
 
 Every figure that involves an SRAM rests on the typical-only macro views and
-is an estimate. Figures come from the runs recorded in `runs/`, made on
-commits 459d216 to 356cc84 (each record names its own).
+is an estimate. Slice figures come from the slice's whole sign-off run on
+the layout of run 15 (commit ce63593), top figures from the top's whole
+sign-off run on top run 5 (commit 6127232); both are in the run record
+Sign-off runs at the frozen outline, and the recorded figures in
+`runs/signoff.csv`.
 
 ## Status
 
-Signed off: nothing. The one whole `signoff` run so far is of the slice at
-the routing study's outline (run record Slice sign-off run on the routing
-study): 21 checks pass, slack, electrical, IR, DRC, LVS and record fail, and
-routing is open.
+Signed off: nothing. The RTL is frozen at commit 9c09a94 (Specification,
+RTL freeze), with the slice at 187.92 x 125.28 um (23,542.6 um2) and the top
+at 787.32 x 393.66 um (309,936 um2).
 
 Done:
 
@@ -55,25 +61,33 @@ Done:
   `tests/`);
 - RTL of both levels at full size (`rtl/`), with the bench passing all
   twelve runs and the coverage and mutant bars;
-- constraints by mode for both levels, synthesis, floorplans, power grids,
-  placement, scan swap and stitch, clock tree, routing, GDS and view stages
-  of the slice;
+- constraints by mode for both levels; synthesis, floorplans, power grids,
+  placement, scan swap and stitch, clock trees, routing, an ECO stage for the
+  slice, GDS with the slices merged at the top, and the slice's views (LEF,
+  Liberty for each corner, one corner a session);
+- whole sign-off runs of both levels in both modes (run record Sign-off runs
+  at the frozen outline), flat timing across the hierarchy, the four-state
+  reset runs, the scan flush of the routed netlists, and `make signoff` and
+  `make handoff`;
 - the choice N = 8 (run record Sizing and the number of slices).
 
-Open:
+Open, each with its figure in `signoff/pending` or below:
 
-- the slice does not route at the required 50% utilization with the planned
-  macro row (run records Slice placement 01 to 03 and Slice routing study); the
-  outline is to be decided at RTL freeze;
-- the top is placed against real slice views at +15.5 ps, but with slices of
-  the study outline, which is not yet decided (run record Top placement 03);
-- the slice's last router markers and its one long net (an ECO), its IR
-  drop near the north edge;
-- the top's clock tree, routing and GDS; whole sign-off runs of the top;
-  flat timing across the hierarchy; the hand-off views of the top;
+- the slice outline misses the required 50% utilization; the planned macro
+  row does not route there (run records Slice placement 01 to 03, Slice
+  routing study, Slice at the frozen outline);
+- the slice's one slew miss (hold9756/A, 364 ps) and the M4.S.2 markers at
+  the fakeram abstracts' pins, listed as a tool row;
+- the top's setup on the merge paths (-51.6 ps), one hold path (-2.7 ps)
+  and the reset input in shift mode (-5.4 ps); flat timing adds hold misses
+  on scan inputs (-10.3 ps);
+- the cell count, 60% over the estimate, mostly hold buffers at the macro
+  inputs; N = 6 or 7 would come nearer by cells and is for the customer to
+  decide (run record Sizing);
+- two surviving mutants of the slice draw, both on clock-gate enables
+  (`write_3` stuck at 1 in the enable of `payload_4_gate`, and
+  `templates.second_seen` stuck at 1), which no bench run tells apart yet;
 - the final RTL drop.
-
-Open items of the sign-off command are listed in `signoff/pending`.
 
 ## Building and testing
 
@@ -81,13 +95,16 @@ The test command is `make ci`, which `.ci/run` calls; it takes about 14
 minutes on four threads and ends with a line `N passed, M failed`. It runs the model
 tests, the bench with mutants at both levels, the slice through global
 placement with its stage checks, the equivalence check of the placed slice
-netlist, `signoff run --early` on both levels and the floorplan, utilization
-and Vt checks.
+netlist, `signoff run --early` on both levels, the floorplan, utilization
+and Vt checks and the flat timing script's bad case.
 
-Other targets: `make place-slice`, `make route-slice gds-slice views-slice`,
-`make synth-top`, `make place-top`. `BUILD=<folder>` moves every output out
-of `build/`; `SLICE_OUTLINE="W H"` and `SLICE_FENCES=1` set up the slice
-outline study.
+Other targets: `make route-slice gds-slice views-slice`, `make route-top
+gds-top`, `make flat-timing`, `make xprop`, `make scan-flush`, `make
+signoff` (every level from a clean checkout to GDS, both sign-off runs and
+the own checks; about an hour and a half on eight threads) and `make handoff` (GDS, LEF, Liberty for
+each corner, netlists, SPEF and one SDC per mode in `build/handoff`).
+`BUILD=<folder>` moves every output out of `build/`, and `SLICE_OUTLINE="W
+H"` and `SLICE_FENCES=0` set up a slice outline study.
 
 Required tools: `signoff` (the project's sign-off), the synthesis, layout,
 simulation and equivalence tools named in the tool notes under `tools/`, OpenROAD,
