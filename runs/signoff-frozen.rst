@@ -51,3 +51,36 @@ case for this.
 The first whole run on this outline (run 13, same layout) had failed
 gatesim in bench run reset_min; the bench fix is described in its commit,
 and this run passed it with 24 of 24 items.
+
+Top
+---
+
+``signoff run signoff/scc.toml -j 4 --record`` on top run 5 (run record Top
+clock tree, routing and GDS) with the final slice's views and GDS, at
+commit 6127232. Passed: lock, design, bench, coverage, size, structure,
+equiv, placement, grid, electrical (13 of 13), parasitics, corners, rtl,
+macros, lvs, power, exceptions, clocks, constrained, sdc, routing and
+gatesim (24 of 24). Failed, with the report's lines::
+
+  FAIL  crossings    1 of 2 items passed
+        fail unlisted/func: 4339 crossings with no [[crossing]] entry: apb_presetn
+        (asynchronous) to u_apb_reset_core_sync.first (clk), ...
+  FAIL  slack        32 of 36 items passed
+        fail setup/func/SS: -0.051554 ns (at least 0), u_merge_pair0.win_payload[16]$_DFF_P_/QN
+        to final_payload[16]$_DFF_P_/D; 63 of 19893 endpoints miss, by 0.5105 ns in all
+        fail hold/func/FF: -0.002744 ns (at least 0), u_delay.length_stage[12][15]$_DFF_P_/QN
+        to u_merge_col2.win_payload[488]$_DFF_P_/SI; 1 of 19887 endpoints miss
+        fail setup/shift/SS: -0.005449 ns (at least 0), rst_n to u_core_reset_apb_sync.first$_DFF_P_/D
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 13.496 % (at most 2.5), 94.5 mV at u_slice0 (93.18, 331.02)
+        fail drop/VSS: 14.779 % (at most 2.5), 103 mV at g_slice6.u_slice6 (692.748, 331.014)
+
+The configuration had no crossing entries; they were added after the run
+(the request and acknowledge synchronizers, both resets, and the staging and
+snapshot data qualified by the handshake), and ``signoff run
+signoff/scc.toml --only crossings`` then passed 7 of 7. The setup misses are
+the merge paths through the priority compare and its buffered select
+fanout; the hold miss shares a payload register's D pin with the slice's
+short path. The IR drop sits at the slices: their supply enters only where
+the top's M8 straps cross the slices' M5 straps, a grid not yet sized for
+eight slices of about 69 mW each.

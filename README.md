@@ -37,6 +37,8 @@ all pins lie along the south edge that faces the top's spine.
 | top setup, slow corner | at least 0 | -51.6 ps on 63 endpoints (miss) | top sign-off |
 | top hold, fast corner | at least 0 | -2.7 ps on 1 endpoint (miss) | top sign-off |
 | top slew, capacitance, fanout | Liberty and SDC limits | pass | top sign-off |
+| top static IR drop | 2.5% per rail (top share) | 13.5% VDD, 14.8% VSS (miss) | top sign-off |
+| top LVS, routing, clocks, gatesim | pass | pass | top sign-off |
 | flat timing, both modes and corners | no negative slack | setup -54.0 ps, hold -10.3 ps (miss) | Flat timing across the hierarchy |
 | SLVT share | at most 28% of cells | slice 0.9%, top 16.5%, 4.1% of all cells | final layouts |
 | cells, N = 8 | about 183,000 | 293,015 (8 x 29,185 + 59,535) | final layouts |
@@ -81,6 +83,8 @@ Open, each with its figure in `signoff/pending` or below:
 - the top's setup on the merge paths (-51.6 ps), one hold path (-2.7 ps)
   and the reset input in shift mode (-5.4 ps); flat timing adds hold misses
   on scan inputs (-10.3 ps);
+- the top's static IR drop, 13.5% on VDD and 14.8% on VSS at the slices,
+  whose current enters only where the top's M8 straps cross their M5 straps;
 - the cell count, 60% over the estimate, mostly hold buffers at the macro
   inputs; N = 6 or 7 would come nearer by cells and is for the customer to
   decide (run record Sizing);
