@@ -57,7 +57,10 @@ Top
 
 ``signoff run signoff/scc.toml -j 4 --record`` on top run 5 (run record Top
 clock tree, routing and GDS) with the final slice's views and GDS, at
-commit 6127232. Passed: lock, design, bench, coverage, size, structure,
+commit 6127232. It had not ended when this pass landed, about an hour in:
+drc had checked about 140 of some 610 windows of the die and mutants were
+still running, so neither has a verdict here (the top's mutants pass in
+CI). Passed: lock, design, bench, coverage, size, structure,
 equiv, placement, grid, electrical (13 of 13), parasitics, corners, rtl,
 macros, lvs, power, exceptions, clocks, constrained, sdc, routing and
 gatesim (24 of 24). Failed, with the report's lines::

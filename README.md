@@ -39,6 +39,7 @@ all pins lie along the south edge that faces the top's spine.
 | top slew, capacitance, fanout | Liberty and SDC limits | pass | top sign-off |
 | top static IR drop | 2.5% per rail (top share) | 13.5% VDD, 14.8% VSS (miss) | top sign-off |
 | top LVS, routing, clocks, gatesim | pass | pass | top sign-off |
+| top DRC | no rule beyond a stock block's | not finished (about 140 of 610 windows read) | top sign-off |
 | flat timing, both modes and corners | no negative slack | setup -54.0 ps, hold -10.3 ps (miss) | Flat timing across the hierarchy |
 | SLVT share | at most 28% of cells | slice 0.9%, top 16.5%, 4.1% of all cells | final layouts |
 | cells, N = 8 | about 183,000 | 293,015 (8 x 29,185 + 59,535) | final layouts |
