@@ -92,13 +92,19 @@ Open, each with its figure in `signoff/pending` or below:
 - two surviving mutants of the slice draw, both on clock-gate enables
   (`write_3` stuck at 1 in the enable of `payload_4_gate`, and
   `templates.second_seen` stuck at 1), which no bench run tells apart yet;
+- the top's DRC verdict, which the top's whole run had not reached when
+  this pass landed, and `make signoff` run end to end;
 - the final RTL drop.
+
+Each open item of the sign-off command stands with its figure in
+`signoff/pending`. The tools that run each step are listed in
+`tools/README.rst`.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls; it takes about 14
+The test command is `make ci`, which `.ci/run` calls; it takes about 18
 minutes on four threads and ends with a line `N passed, M failed`. It runs the model
-tests, the bench with mutants at both levels, the slice through global
+tests, the bench with coverage and mutants at both levels, the slice through global
 placement with its stage checks, the equivalence check of the placed slice
 netlist, `signoff run --early` on both levels, the floorplan, utilization
 and Vt checks and the flat timing script's bad case.
