@@ -191,7 +191,7 @@ HANDOFF_FILES := $(SLICE)/scc_slice.gds $(SLICE)/views/scc_slice.lef \
   $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE)/views/scc_slice_$(corner).lib) \
   $(SLICE)/final.v $(SLICE)/final.spef $(TOP)/scc.gds $(TOP)/final.v $(TOP)/final.spef
 
-# constraints per mode, written from the final database with every helper resolved
+# constraints per mode, written from the final database with every computed delay resolved
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: export BUILD_DIR = $(3)
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: export SLICE_VIEWS = $(SLICE)/views
