@@ -1,4 +1,4 @@
-include = "signoff/scc.limits.toml"
+include = ["signoff/scc.limits.toml", "$build/scc/power_sources.toml"]
 design = "designs/scc.json"
 patience = 8
 
