@@ -40,7 +40,7 @@ $(eval $(call layout_stage,scc_slice,floorplan,$(SLICE)/synth/scc_slice.v,flow/s
 $(eval $(call layout_stage,scc_slice,place,$(SLICE)/floorplan.odb,flow/scc_slice/regions.tcl $(wildcard flow/scan/stitch.tcl)))
 $(eval $(call layout_stage,scc_slice,cts,$(SLICE)/place.odb,))
 $(eval $(call layout_stage,scc_slice,route,$(SLICE)/cts.odb,))
-$(eval $(call layout_stage,scc_slice,eco,$(SLICE)/route.odb,))
+$(eval $(call layout_stage,scc_slice,eco,$(SLICE)/route.odb,flow/eco/common.tcl))
 $(eval $(call layout_stage,scc_slice,final,$(SLICE)/eco.odb,))
 
 # gds: cell layouts merged under the final def; the sram macros stay as abstracts

@@ -91,7 +91,7 @@ round the crowded pin walls::
   after: 15 slew and 0 capacitance misses
   setup wns, slow     -41.1 ps        (before the round +76.9 ps)
 
-The stage now runs a round only for a timing miss or a router marker. Two
+The stage then ran a round only for a timing miss or a router marker. Two
 changes were tried and taken back: second and third rounds for the markers
 that a round leaves (18, then 25, then 33 markers), and repair buffers that
 join the fence of the cells they connect (14 slew misses after extraction
@@ -123,3 +123,44 @@ the um of wire. The whole flow from synthesis to the views takes about six
 to ten minutes on four threads, most of it in detailed routing. At this outline the scan netlist
 fills 26.6% of the core, against the specification's 50%, which stays a
 listed miss, as do the three slew misses.
+
+Slew misses by resizing (run 16)
+--------------------------------
+
+The pin that sign-off failed, ``hold9756/A``, is the input of a hold buffer
+on a write-data input of way 1's wide macro (``wd_in[9]``, on channel 1's pin
+wall at 65.0, 103.9 um). Channel 1 is fenced over its full height, the
+buffer joined no fence, and legalization put it in channel 2 beyond the
+template pair (130.0, 104.0 um), so its input net runs 177 um and its output
+net 289 um round and over the macro row, where M5 is the only free layer.
+
+A layout that meets timing and has no router markers but misses a slew or
+capacitance limit now gets up to three resize rounds in the ECO stage. The
+driver of each net that misses takes the smallest stronger cell of its own
+library with the same pins and function, which adds no cell and keeps the
+threshold voltage. A size is kept only if the pin ends 5% inside its slew
+limit and setup, hold and every other limit still hold. The resized cells'
+nets keep their wires and the router only joins them to the new pins; with
+their wires destroyed, the incremental global route took two of them over
+the strip above the macro row and the router left 6 markers. The layout is
+extracted again after each round.
+
+==============================  =====  =======  =======  ======  ======  =========
+ECO stage                       cells  nets     markers  slew    setup   hold
+==============================  =====  =======  =======  ======  ======  =========
+no round (run 15)               0      0        0        3       +76.9   +8.1
+repair round, forced (run 12)   8      11       0        15      -41.1   +8.0
+resize, wires destroyed         3      5        6        0       +77.0   +8.0
+resize rounds (run 16)          5      9 kept   0        0       +76.7   +7.1
+==============================  =====  =======  =======  ======  ======  =========
+
+Slack in ps from the extracted layout. Run 16 resized ``_23891_`` (INVx2 to
+INVx8, SLVT), ``rebuffer2377`` (INVx2 to INVx3) and ``hold9756`` (BUFx2 to
+BUFx3) in its first round, and ``rebuffer2391`` and ``hold9759`` in its
+second, after the router had pushed the first of these to 372.5 ps. Sign-off
+on the run 16 layout (``--only slack,electrical,routing,clocks``): no slew
+or capacitance pin over its limit in either mode at any corner (worst slew
+304 ps at ``hold4195/A``), setup +73.2 ps, hold +5.9 ps, routing and clocks
+pass. The stage takes about 70 s. Not run on this layout: the other checks
+of a whole sign-off run.
+
