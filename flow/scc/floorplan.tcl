@@ -289,6 +289,15 @@ write_report outline.rpt [join [list \
   [format "channel                   %9.3f um" $channel]] "\n"]
 
 # power grid and scan flops
+# The M8 pair's gap centre stands midway between the two slice rows' centre lines, modulo the pitch;
+# the VDD strap of each pair comes first.
+set m8_pitch 11.2
+set south_line [expr {$slice_height / 2}]
+set north_line [expr {$die_height - $slice_height / 2}]
+set pair_centre [expr {($south_line + $north_line - round(($north_line - $south_line) / $m8_pitch) * $m8_pitch) / 2}]
+set m8_pair_offset [expr {fmod($pair_centre - 1.3 + 10 * $m8_pitch, $m8_pitch)}]
+set m8_pair_offset [expr {round($m8_pair_offset * 250) / 250.0}]
+puts [format "M8 pairs: gap centre at %.3f um, first VDD strap at %.3f um" $pair_centre $m8_pair_offset]
 source flow/scc/pdn.tcl
 source flow/scan/swap.tcl
 source flow/scc/bumps.tcl
