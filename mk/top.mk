@@ -15,7 +15,8 @@ $(eval $(call layout_stage,scc,floorplan,$(TOP)/synth/scc.v $(SLICE_VIEW_FILES),
 $(eval $(call layout_stage,scc,place,$(TOP)/floorplan.odb,flow/scan/stitch.tcl))
 $(eval $(call layout_stage,scc,cts,$(TOP)/place.odb,))
 $(eval $(call layout_stage,scc,route,$(TOP)/cts.odb,))
-$(eval $(call layout_stage,scc,final,$(TOP)/route.odb,))
+$(eval $(call layout_stage,scc,eco,$(TOP)/route.odb,flow/eco/common.tcl))
+$(eval $(call layout_stage,scc,final,$(TOP)/eco.odb,))
 
 # gds: cell layouts and the slices' own layouts merged under the final def
 $(TOP)/scc.gds: $(TOP)/final.odb $(SLICE)/scc_slice.gds $(SLICE)/views/scc_slice.lef flow/lib/stream.py flow/lib/platform.tcl

@@ -1,6 +1,6 @@
 source flow/scc/setup.tcl
 
-load_stage route
+load_stage eco
 read_slice_views
 read_tree_constraints
 

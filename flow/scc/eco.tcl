@@ -1,0 +1,70 @@
+source flow/scc/setup.tcl
+source flow/eco/common.tcl
+
+load_stage route
+read_slice_views
+read_tree_constraints
+set_dont_use $layout_dont_use
+set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
+
+# Flat timing counts the port budgets from the mean clock arrival over the slices' registers too,
+# 24 ps earlier at the slow corner than over the top's alone, and there the scan inputs missed hold by
+# up to 10.3 ps. Their repair sees them that much earlier (run record Flat timing across the hierarchy).
+set scan_input_hold_margin 15
+proc read_repair_constraints {spef} {
+  read_tree_constraints
+  foreach corner {slow fast} { read_spef -corner $corner [file join $::build_dir $spef.spef] }
+  set ports {}
+  foreach port [get_ports {scan_in[*]}] {
+    if {[get_full_name $port] ni {scan_in[78] scan_in[79]}} { lappend ports $port }
+  }
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::scan_input_hold_margin}] $ports
+}
+
+# extracted layout
+read_routed_parasitics eco_routed
+read_repair_constraints eco_routed
+set before_lines [timing_lines]
+report_stage_paths eco_before
+
+set round_lines [list [format "extracted: %d slew and %d capacitance misses, %d nets with router markers" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [marker_nets route_drc.rpt]]]]
+
+# repair rounds
+# Timing is repaired on the extracted layout with small margins, so that a round touches few nets, and
+# the layout is extracted again after each round.
+set eco_setup_margin 5
+set eco_hold_margin 2
+set eco_rounds 3
+set drc_report route_drc.rpt
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set route_markers [marker_nets $drc_report]
+  if {[worst_slack -max -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0 && ![llength $route_markers]} break
+  set routed [cell_masters]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  fence_new_cells $routed
+  set changed [place_changed_cells $routed]
+
+  set rerouted [reroute_changes $changed $route_markers]
+  set drc_report eco_drc_$round.rpt
+  route_changes $drc_report
+  read_routed_parasitics eco_round_$round
+  read_repair_constraints eco_round_$round
+  lappend round_lines [format "round %d: %d cells changed, %d nets rerouted, %d router markers left" \
+    $round [llength $changed] $rerouted [router_violations $drc_report]]
+  lappend round_lines {*}[timing_lines]
+}
+if {$round == 1} { lappend round_lines "no round: timing met and no router markers" }
+file copy -force [report_file $drc_report] [report_file eco_drc.rpt]
+check_supplies
+save_stage eco
+
+# figures after the rounds
+report_stage_paths eco_after
+lappend round_lines [format "after: %d slew and %d capacitance misses" [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count]]
+write_report eco_timing.rpt [join [concat [list "before, extracted"] $before_lines $round_lines \
+  [list "after, extracted"] [timing_lines]] "\n"]
