@@ -9,7 +9,7 @@ SIGNOFF_OWN := flat-timing flat-timing-case outline-utilization-slice \
   final-utilization-slice final-utilization-top final-vt-share-slice final-vt-share-top \
   final-floorplan-slice final-floorplan-top \
   scan-flush-slice scan-flush-top scan-flush-bad-case \
-  xprop-rtl-slice xprop-rtl xprop-slice xprop-top xprop-bad-cases
+  xprop-rtl-slice xprop-rtl xprop-slice xprop-top xprop-bad-cases bench-bad-case
 SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_OWN)
 
 # the top's folder as mk/top.mk sets it, since this file is read first
@@ -173,7 +173,8 @@ $(XPROP)/cases/scc_apb.sv: rtl/top/scc_apb.sv tests/cases/xprop/apb_pslverr_unre
 $(XPROP)/cases/scc_slice.sv: rtl/slice/scc_slice.sv tests/cases/xprop/cand_valid_unreset.patch
 $(XPROP)/cases/%.sv:
 	@mkdir -p $(@D)
-	patch -s -o $@ -r $@.rej $^
+	patch -s -o - -r - $^ > $@.new
+	mv $@.new $@
 
 xprop-bad-cases: $(XPROP)/cases/scc_apb.sv $(XPROP)/cases/scc_slice.sv $(SIM_SRAMS)
 	$(call xprop_run,case-top,scc_xprop_tb,$(filter-out rtl/top/scc_apb.sv,$(XPROP_TOP_RTL)) $(XPROP)/cases/scc_apb.sv \

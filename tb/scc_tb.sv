@@ -75,6 +75,67 @@ module scc_tb;
     .scan_out   (scan_out)
   );
 
+  // A slice of its own, driven at its pins, takes the command sequences that the top never sends
+  // (template words out of order, apart or of two templates). Its clock runs only while a test
+  // drives it, to keep the other runs short, and rst_n holds it in reset with the core through a
+  // register as in the top.
+  logic unit_clock_on = 1'b0;
+  logic unit_clk = 1'b0;
+  logic unit_reset_n = 1'b1;
+  logic unit_rst_n = 1'b0;
+  logic unit_cmd_valid = 1'b0;
+  logic unit_cmd_write = 1'b0;
+  logic [2:0] unit_cmd_target = '0;
+  logic [7:0] unit_cmd_addr = '0;
+  logic [255:0] unit_cmd_data = '0;
+  logic unit_cand_valid;
+  logic unit_cand_hit;
+  logic [7:0] unit_cand_priority;
+  logic [23:0] unit_cand_spi;
+  logic [7:0] unit_cand_si;
+  logic [639:0] unit_cand_hdr;
+  logic [6:0] unit_cand_len;
+  logic [1:0] unit_cand_flags;
+  logic unit_evt_corrected;
+  logic unit_evt_uncorrectable;
+  logic [1:0] unit_evt_table;
+  logic [7:0] unit_evt_addr;
+  logic [scc_pkg::SLICE_CHAINS-1:0] unit_scan_out;
+
+  always @(clk) begin
+    unit_clk = clk & unit_clock_on;
+  end
+
+  always @(posedge clk) begin
+    unit_rst_n <= rst_n & unit_reset_n;
+  end
+
+  scc_slice unit (
+    .clk              (unit_clk),
+    .rst_n            (unit_rst_n),
+    .cmd_valid        (unit_cmd_valid),
+    .cmd_write        (unit_cmd_write),
+    .cmd_target       (unit_cmd_target),
+    .cmd_addr         (unit_cmd_addr),
+    .cmd_data         (unit_cmd_data),
+    .cand_valid       (unit_cand_valid),
+    .cand_hit         (unit_cand_hit),
+    .cand_priority    (unit_cand_priority),
+    .cand_spi         (unit_cand_spi),
+    .cand_si          (unit_cand_si),
+    .cand_hdr         (unit_cand_hdr),
+    .cand_len         (unit_cand_len),
+    .cand_flags       (unit_cand_flags),
+    .evt_corrected    (unit_evt_corrected),
+    .evt_uncorrectable(unit_evt_uncorrectable),
+    .evt_table        (unit_evt_table),
+    .evt_addr         (unit_evt_addr),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          ('0),
+    .scan_out         (unit_scan_out)
+  );
+
   // run state
   string test_name;
   int seed = 1;
@@ -2190,6 +2251,186 @@ module scc_tb;
       check_counters("end of apb_errors");
     endtask
 
+    // slice of its own, inputs driven just after the edge
+    task automatic unit_idle(int count);
+      repeat (count) @(posedge clk);
+      #(KEY_DRIVE_NS);
+    endtask
+
+    task automatic unit_send(bit lookup, int target, int address, bit [255:0] data);
+      unit_cmd_valid = lookup;
+      unit_cmd_write = !lookup;
+      unit_cmd_target = 3'(target);
+      unit_cmd_addr = 8'(address);
+      unit_cmd_data = data;
+      unit_idle(1);
+      unit_cmd_valid = 1'b0;
+      unit_cmd_write = 1'b0;
+      unit_cmd_data = {8{$urandom()}};
+    endtask
+
+    // word 3 carries the data of word 0
+    task automatic unit_word(int word, int index, stage_t image);
+      unit_send(0, TARGET_TEMPLATE, {2'(word), 6'(index)}, image[256*(word%3)+:256]);
+    endtask
+
+    task automatic unit_template(int index, stage_t image);
+      for (int k = 0; k < 3; k++) unit_word(k, index, image);
+    endtask
+
+    task automatic unit_expect(key_t key, rule_t rule, template_t image, string what);
+      unit_send(1, 0, 0, 256'(key));
+      for (int cycle = 1; cycle < 6; cycle++) begin
+        unit_idle(1);
+        if (unit_cand_valid !== 1'b0) fail($sformatf("%s: slice candidate %0d cycles after its lookup", what, cycle));
+      end
+      unit_idle(1);
+      if (unit_cand_valid !== 1'b1 || unit_cand_hit !== 1'b1) begin
+        fail($sformatf("%s: slice cand_valid %b, cand_hit %b 6 cycles after its lookup, expected a hit", what,
+                       unit_cand_valid, unit_cand_hit));
+      end else if (unit_cand_priority !== rule_rank(rule) || unit_cand_spi !== rule_spi(rule)
+                   || unit_cand_si !== rule_si(rule)) begin
+        fail($sformatf("%s: slice candidate priority %0d, SPI %06h, SI %0d, expected %0d, %06h, %0d", what,
+                       unit_cand_priority, unit_cand_spi, unit_cand_si, rule_rank(rule), rule_spi(rule),
+                       rule_si(rule)));
+      end else if (unit_cand_hdr !== image[639:0] || unit_cand_len !== template_length(image)
+                   || unit_cand_flags[0] !== image[647]) begin
+        fail($sformatf("%s: slice template length %0d, VLAN %b, expected %0d, %b; %s", what, unit_cand_len,
+                       unit_cand_flags[0], template_length(image), image[647], first_difference(image[639:0],
+                       unit_cand_hdr)));
+      end
+      if (unit_evt_corrected !== 1'b0 || unit_evt_uncorrectable !== 1'b0) begin
+        fail($sformatf("%s: slice error event %b%b on clean entries", what, unit_evt_uncorrectable,
+                       unit_evt_corrected));
+      end
+    endtask
+
+    // Word 2 that does not follow words 0 and 1 of its template in the two cycles before it writes
+    // nothing. Every sequence below must leave both templates as they were.
+    task automatic unit_template_words();
+      key_t mask;
+      secret_t secret;
+      columns_t columns;
+      key_t keys[2];
+      rule_t rules[2];
+      int index[2];
+      template_t images[2];
+      stage_t stages[2];
+      template_t change;
+      stage_t other;
+      bit [15:0] hash[2];
+      int t;
+      int u;
+
+      unit_idle(1);
+      unit_clock_on = 1'b1;
+      unit_reset_n = 1'b0;
+      unit_idle(6);
+      unit_reset_n = 1'b1;
+      unit_idle(4);
+
+      // mask, secret, two rules and their templates
+      mask = FIVE_TUPLE;
+      secret = random_secret();
+      columns = hash_columns(secret);
+      unit_send(0, TARGET_MASK, 0, 256'(mask));
+      unit_send(0, TARGET_SECRET, 0, 256'(secret));
+      index[0] = $urandom_range(0, 31);
+      index[1] = $urandom_range(32, 63);
+      for (int n = 0; n < 2; n++) begin
+        do begin
+          keys[n] = random_key();
+          hash[n] = toeplitz(keys[n] & mask, columns);
+        end while (n == 1 && (hash[1][15:8] == hash[0][15:8] || hash[1][7:0] == hash[0][7:0]));
+        rules[n] = make_rule(keys[n] & mask, 8'($urandom()), 24'($urandom()), 8'($urandom()), 6'(index[n]));
+        unit_send(0, TARGET_WAY0, hash[n][15:8], 256'(rule_stage(rules[n])));
+        unit_send(0, TARGET_WAY1, hash[n][7:0], 256'(rule_stage('0)));
+        images[n] = make_template(1'($urandom()));
+        stages[n] = template_stage(images[n]);
+        unit_template(index[n], stages[n]);
+      end
+      unit_idle(6);
+      for (int n = 0; n < 2; n++) unit_expect(keys[n], rules[n], images[n], $sformatf("template %0d", index[n]));
+
+      // sequences that write nothing, with the words of another image
+      change = make_template(!images[0][647]);
+      other = template_stage(change);
+      t = index[0];
+      u = index[1];
+      for (int pattern = 0; pattern < 11; pattern++) begin
+        case (pattern)
+          0: unit_word(2, t, other);
+          1: begin
+            unit_word(0, t, other);
+            unit_word(2, t, other);
+          end
+          2: begin
+            unit_word(1, t, other);
+            unit_word(2, t, other);
+          end
+          3: begin
+            unit_word(0, t, other);
+            unit_word(1, t, other);
+            unit_idle(1);
+            unit_word(2, t, other);
+          end
+          4: begin
+            unit_word(0, t, other);
+            unit_idle(1);
+            unit_word(1, t, other);
+            unit_word(2, t, other);
+          end
+          5: begin
+            unit_word(0, t, other);
+            unit_word(1, u, other);
+            unit_word(2, t, other);
+          end
+          6: begin
+            unit_word(0, u, other);
+            unit_word(1, t, other);
+            unit_word(2, t, other);
+          end
+          7: begin
+            unit_word(1, t, other);
+            unit_word(0, t, other);
+            unit_word(2, t, other);
+          end
+          8: begin
+            unit_word(0, t, other);
+            unit_word(1, t, other);
+            unit_send(1, 0, 0, 256'(keys[1]));
+            unit_word(2, t, other);
+          end
+          9: begin
+            unit_word(0, t, other);
+            unit_word(1, t, other);
+            unit_word(3, t, other);
+          end
+          default: begin
+            unit_word(0, t, other);
+            unit_word(1, t, other);
+            unit_word(2, u, other);
+          end
+        endcase
+        unit_idle(8);
+        for (int n = 0; n < 2; n++) begin
+          unit_expect(keys[n], rules[n], images[n], $sformatf("template %0d after write sequence %0d", index[n],
+                                                               pattern));
+        end
+      end
+
+      // whole templates are taken, also back to back
+      unit_template(t, other);
+      unit_idle(6);
+      unit_expect(keys[0], rules[0], change, $sformatf("template %0d rewritten", t));
+      unit_template(t, stages[0]);
+      unit_template(u, other);
+      unit_idle(6);
+      unit_expect(keys[0], rules[0], images[0], $sformatf("template %0d written back", t));
+      unit_expect(keys[1], rules[1], change, $sformatf("template %0d written right after it", u));
+      unit_clock_on = 1'b0;
+    endtask
+
     task automatic test_tables();
       int way;
       int entry;
@@ -2253,6 +2494,9 @@ module scc_tb;
       commit(TARGET_ENABLES, 3, 0, stage_t'(ALL_SLICES));
       wait_cycles(200);
       check_counters("end of tables");
+
+      // template word sequences at the pins of a slice
+      unit_template_words();
     endtask
 
     task automatic test_counters();
