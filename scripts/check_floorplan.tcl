@@ -153,7 +153,9 @@ proc side_of {pin box} {
 }
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set facing_depth [expr {$keepout + 2 * $row_height}]
+# A level that keeps its rows back from the macros' pin edges (pin_edge_keepout) is looked at that deep.
+set facing_keepout [expr {[info exists pin_edge_keepout] ? round(max($macro_keepout, $pin_edge_keepout) * $dbu) : $keepout}]
+set facing_depth [expr {$facing_keepout + 2 * $row_height}]
 foreach inst $macros {
   set box [box_of [$inst getBBox]]
   set sides {}
@@ -327,7 +329,7 @@ foreach inst $macros {
     set kept {}
     foreach channel $channels {
       lassign $channel cx0 cx1 cy0 cy1
-      if {$cx0 == $ax1 && $cx1 == $bx0} {
+      if {$cx0 == $ax1 && $cx1 == $bx0 && $cy0 <= $high + 2 * $keepout && $cy1 >= $low - 2 * $keepout} {
         set low [expr {min($low, $cy0)}]
         set high [expr {max($high, $cy1)}]
       } else {
@@ -338,7 +340,7 @@ foreach inst $macros {
   }
 }
 # Macros that abut leave no channel, and macros stacked beside one channel share it, with or without
-# a gap between them.
+# a gap of up to two keepouts between them; the rows of slices across the top's spine do not.
 set channels [lsort -integer -index 0 $channels]
 set widths [lmap channel $channels { um [expr {[lindex $channel 1] - [lindex $channel 0]}] }]
 if {[info exists channel_widths]} {
