@@ -9,7 +9,8 @@ SIGNOFF_OWN := flat-timing flat-timing-case outline-utilization-slice \
   final-utilization-slice final-utilization-top final-vt-share-slice final-vt-share-top \
   final-floorplan-slice final-floorplan-top \
   scan-flush-slice scan-flush-top scan-flush-bad-case \
-  xprop-rtl-slice xprop-rtl xprop-slice xprop-top xprop-bad-cases bench-bad-case
+  xprop-rtl-slice xprop-rtl xprop-slice xprop-top xprop-bad-cases bench-bad-case \
+  power-sources-current power-sources-bad-case
 SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_OWN)
 
 # the top's folder as mk/top.mk sets it, since this file is read first
@@ -226,3 +227,21 @@ handoff-collect:
 	cp $(TOP)/final.spef $(HANDOFF)/scc/scc.spef
 	cd $(HANDOFF) && find scc_slice scc -type f | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) views in $(HANDOFF)"
+
+# The top's bump feed points for sign-off, committed as signoff/scc_power.toml, are written by the
+# floorplan (flow/scc/bumps.tcl); the committed copy must match the current floorplan's.
+POWER_SOURCES_HEADER := \# bump feed points of the top, written by flow/scc/bumps.tcl at the floorplan; make power-sources copies them here
+.PHONY: power-sources power-sources-current power-sources-bad-case
+power-sources: $(TOP)/floorplan.odb
+	{ echo '$(POWER_SOURCES_HEADER)'; cat $(TOP)/power_sources.toml; } > signoff/scc_power.toml
+
+# arguments: committed copy, floorplan's file
+power_sources_match = { if tail -n +2 $(1) | cmp -s - $(2); then echo "PASS power sources: $(1) matches $(2)"; \
+  else echo "FAIL power sources: $(1) differs from $(2); run make power-sources"; false; fi; }
+
+power-sources-current: $(TOP)/floorplan.odb
+	@$(call expect_run,$(SIGNOFF_LOGS)/power-sources.log,0,^PASS power sources,$(call power_sources_match,signoff/scc_power.toml,$(TOP)/power_sources.toml))
+
+power-sources-bad-case:
+	@$(call expect_run,$(SIGNOFF_LOGS)/power-sources-case.log,1,^FAIL power sources,\
+	  $(call power_sources_match,tests/cases/power/scc_power.toml,tests/cases/power/power_sources.toml))

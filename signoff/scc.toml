@@ -1,4 +1,4 @@
-include = ["signoff/scc.limits.toml", "$build/scc/power_sources.toml"]
+include = ["signoff/scc.limits.toml", "signoff/scc_power.toml"]
 design = "designs/scc.json"
 patience = 8
 
