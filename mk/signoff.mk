@@ -5,7 +5,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff-steps
 SIGNOFF_JOBS ?= 4
 SIGNOFF_BUILD := gds-slice views-slice gds-top
 SIGNOFF_RUNS := signoff-run-scc_slice signoff-run-scc
-SIGNOFF_OWN := flat-timing flat-timing-case outline-utilization-slice \
+SIGNOFF_OWN := flat-timing flat-timing-bad-case outline-utilization-slice \
   final-utilization-slice final-utilization-top final-vt-share-slice final-vt-share-top \
   final-floorplan-slice final-floorplan-top \
   scan-flush-slice scan-flush-top scan-flush-bad-case \

@@ -12,4 +12,4 @@ $(BENCH_CASE)/scc_slice_templates.sv: rtl/slice/scc_slice_templates.sv tests/cas
 bench-bad-case: $(BENCH_FILES)
 	@printf '%s\n' $(BENCH_FILES) > $(BENCH_CASE)/files.f
 	@$(call expect_run,$(BENCH_CASE)/tables.log,1,after write sequence [0-9]+: slice template,\
-	  $(call simulate,scc_tb,$(BENCH_CASE)/files.f) +test=tables)
+	  $(call simulate,scc_tb,$(BENCH_CASE)/files.f) +test=tables +unit=1)
