@@ -84,7 +84,14 @@ The analysis assumes bumps of both rails over the block at a pitch of 50 um,
 with 16 um pads. Each bump is modelled as feed points along the M9 straps
 under its pad, because a single point per bump overstates the drop at this
 power density. A bump map with a coarser pitch, or with pads off the M9
-straps, invalidates the result.
+straps, invalidates the result. The sign-off configuration of the top reads
+these feed points from the floorplan's output.
+
+M9 repeats each rail every 5.6 um. On M8 a VDD and a VSS strap form a pair
+1.0 um apart at an 11.2 um pitch, and each pair straddles the centre line of
+a slice row. The analysis draws a slice's current from its M5 straps along
+that line, and the thin M5 straps between the line and the nearest M8
+crossing of a rail otherwise dominate the drop at the slices.
 
 For IR each 256x128 macro is taken as 6 mW and each 256x64 or 64x256 macro as
 4 mW, all read every cycle. This gives 40 mW a slice and 320 mW at N = 8

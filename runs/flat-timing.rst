@@ -30,3 +30,30 @@ the mean clock arrival that sets the port budgets takes in the slices'
 28,000 registers as well as the top's 8,000, so the reference register
 and its latency differ from the top's own run. No path inside a slice
 fails, and the slices' own hold paths read as in the slice's run.
+
+Slice run 16 and top run 6
+--------------------------
+
+``make flat-timing`` on the study build of the committed flow (slice run
+16 with its ECO resize rounds, top run 6 with the paired M8 grid and the
+ECO stage; run record Top ECO stage and the grid over the slices), on two
+threads in a minute and a half.
+
+======  ======  =========  =========  =======  ========  ========  =======
+mode    corner  setup WNS  setup TNS  failing  hold WNS  hold TNS  failing
+======  ======  =========  =========  =======  ========  ========  =======
+func    slow    +12.8 ps   0          0        +16.7 ps  0         0
+func    fast    +140.5 ps  0          0        +2.5 ps   0         0
+shift   slow    +88.5 ps   0          0        +16.7 ps  0         0
+shift   fast    +395.9 ps  0          0        +2.5 ps   0         0
+======  ======  =========  =========  =======  ========  ========  =======
+
+Worst paths::
+
+  func slow setup: u_key.key[104]$_DFF_P_/QN to u_broadcast.cmd_data[104]$_DFF_P_/D
+  func slow hold:  key_data[177] to u_key.key[177]$_DFF_P_/D
+  func fast hold:  u_apb.g_stage[10].stage_word[16]$_DFFE_PP_/QN to u_apb.g_stage[19].stage_word[16]$_DFFE_PP_/SI
+  shift setup:     rst_n to u_core_reset_sync.first$_DFF_P_/D
+
+The ECO stage's 15 ps of extra hold on the scan inputs cleared their
+misses. Flat timing passes in both modes at both corners.

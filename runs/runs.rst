@@ -219,3 +219,43 @@ views and is an estimate.
      - n/a
      - n/a
      - flat-timing
+   * - slice run 16, ECO resize rounds
+     - slice
+     - final, extracted
+     - +76.7
+     - 0.0
+     - +7.1
+     - 0
+     - 0 router
+     - 29,185 cells
+     - slice-frozen-outline
+   * - study top, paired M8 grid and ECO stage
+     - top
+     - final, extracted
+     - 0.0
+     - 0.0
+     - -2.9
+     - 0
+     - 0 router
+     - not read
+     - top-eco-grid
+   * - top run 6, committed flow
+     - top
+     - final, extracted
+     - +12.8
+     - 0.0
+     - +1.9
+     - 0
+     - 0 router
+     - 8,173, 62,245 cells
+     - top-eco-grid
+   * - flat timing, slice run 16 and top run 6
+     - both
+     - flat, extracted
+     - +12.8
+     - 0.0
+     - +2.5
+     - n/a
+     - n/a
+     - n/a
+     - flat-timing
