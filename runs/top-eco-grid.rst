@@ -128,6 +128,10 @@ pad below it. With ``-max_rows 7`` on both connections from M5 to M8 the
 floorplan's via definitions came out with M6 pads 0.522 um tall and seven
 rows at every level of the stack.
 
+``signoff run --only drc`` on that study's GDS had read 120 of the 632
+windows when this record was written; on those same windows the whole run
+at 8d70320 had 527 M6.W.2 and 49 V7.M7.EN.1 markers, and the study none.
+
 The same change moved the rest of the flow: with the smaller pads the
 placement and the tree came out differently, setup read -333.6 ps after
 the tree (against +0.1 ps on top run 6) and -461.5 ps extracted, and three
