@@ -24,3 +24,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at 50% utilization of the frozen scan netlist: 3,348 um2 of cells at 50% beside
+# 10,286 um2 of macros, with the core margin of the frozen floorplan, is about 161.9 x 108.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 17500
