@@ -7,6 +7,15 @@ that they worked through to a failure (DR from the first review, R2 from the
 second). Changes made after the first placement of the slice were reviewed the
 same way (R3).
 
+Rows R4 belong to the final RTL drop (Specification, Symmetric service
+chains, Pipeline of the final drop and Build of the final drop). Rows R4-1
+to R4-6 hold cases worked through while its plan was written. The plan was
+then reviewed against the requirements and the plan alone, and fixed. Rows
+R4-7 to R4-16 hold the faults of that review, one row each. The model tests
+run with the reference model's symmetric switch set and pass. The bench runs,
+synthesis, layout and sign-off named in these rows are planned for the drop
+and have not been run.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 34 18
@@ -199,6 +208,203 @@ same way (R3).
        at 14 cycles.
      - runs top placement 02 and 03, bench runs counters and workload, scan
        flush
+   * - R4-1
+     - Placed behind the write select of register 4, as the base masking is,
+       the pair comparator (about 240 ps) and the swap select's tree stand in
+       series with the write select's five-stage tree, about 30 ps over the
+       343.6 ps of slack that the routed base slice has there.
+     - high
+     - The comparator works on command data and mask alone, beside the write
+       select, and loads replicated swap flags at register 4. The exchange is
+       made in the next cycle (R4-10 and R4-11, Specification, Compare and
+       exchange).
+     - first synthesis and routed slice of the drop, sign-off slack of both
+       levels and flat timing (not yet run)
+   * - R4-2
+     - An order taken on the unmasked fields lets the bits that the mask
+       clears decide it. Under a /24 mask on both addresses with ports,
+       10.0.2.254:5 to 10.0.2.1:6 is exchanged by its host bytes and
+       10.0.2.1:5 to 10.0.2.254:6 is not, so two packets with one masked key
+       give two stored keys and one of them misses.
+     - high
+     - The slice compares masked values, with the mask AND as the first level
+       of the comparator (Interface, Symmetric lookup).
+     - model tests test_cleared_bits_do_not_order and
+       test_one_sided_mask_orders_masked_values; bench run symmetric (not yet
+       run)
+   * - R4-3
+     - Table write words pass register 4's stage unmasked. A rule write whose
+       codeword A bits 31:0 exceed bits 63:32 would be exchanged there and
+       stored with data that no longer matches its check bits.
+     - high
+     - The swap select includes the lookup valid of register 3, so a write
+       word is never exchanged (Specification, Pipeline of the final drop).
+     - bench runs writes and symmetric on the drop (not yet run)
+   * - R4-4
+     - The base way corrects only entry bits 206:160. Spare fields used as
+       read would let one flipped orientation bit return the other
+       direction's SPI and template on every hit of that rule, while only a
+       corrected error is counted.
+     - high
+     - The reverse SPI (bits 230:207), reverse template index (236:231),
+       orientation (237) and reverse valid (238) lie in codeword B and are
+       corrected like the base fields, with two more values in the upper
+       syndrome group (Interface, Reverse fields of a rule).
+     - model tests test_spare_bit_layout and test_code_covers_spare_bits;
+       bench run symmetric_ecc (not yet run)
+   * - R4-5
+     - With an exchange on greater or equal, every key under a mask that
+       clears both pairs (tenant VNI, DSCP) is a tie that counts as
+       exchanged, so the base rules of those slices, with zero spare bits,
+       return SPI 0, template 0 and SI 255.
+     - high
+     - Only a greater source side is exchanged. A tie counts as forward for
+       orientation 0, and software writes orientation 0 for a rule whose
+       flow ties (Interface, Canonical order and Writing a symmetric rule).
+     - model tests test_tie_is_forward,
+       test_tie_with_orientation_set_is_reverse and
+       test_mask_without_pairs_never_swaps; bench run symmetric (not yet run)
+   * - R4-6
+     - The base flow hash is taken over the key as received, so the two
+       directions of a flow leave with different UDP source ports and the
+       underlay's multipath hashing can split them.
+     - medium
+     - The flow hash is taken over the key with its pairs in canonical order
+       (and, after R4-7, with the ingress port and DSCP as zero). The
+       compare and exchange load a pair register at register 3 and the CRC
+       is completed at register 4, in the delay line's free stage
+       (Specification, Flow hash at the top).
+     - model tests test_symmetric_source_port and test_base_flow_hash_unchanged;
+       bench run symmetric (not yet run)
+   * - R4-7
+     - A TCP flow 10.0.0.2:5000 to 10.0.0.1:80 enters on ingress port 3 and
+       its reply on port 7. With the flow hash over the whole ordered key the
+       two directions get 0xBDAB and 0x1357, so they leave on different UDP
+       source ports and the underlay can split them. The top has no mask that
+       could clear the port.
+     - high
+     - The flow hash is taken over the ordered key with the ingress port and
+       DSCP (bits 117:104) as zero. VLAN stays in as the chosen reading. A
+       key already in order keeps the base value only where those bits are
+       zero (Interface, Symmetric flow hash).
+     - model test test_flow_hash_ignores_ingress_port_and_dscp; symmetric
+       vectors, whose reverse keys have their own ingress port and DSCP;
+       bench run symmetric (not yet run)
+   * - R4-8
+     - Under a mask of source /24 and destination /16, the rules 10.1.0.0/24
+       to 20.3.0.0/16 (priority 10, SPI 100, SI 254) and 20.3.0.0/24 to
+       10.1.0.0/16 (priority 20, SPI 200, SI 250) share one canonical key.
+       The packet 10.1.0.5 to 20.3.9.9 hit the second rule in reverse and got
+       SPI 0, template 0 and SI 255, in every layout of the rules. Base rules
+       for the two directions of one flow under a five-tuple mask failed the
+       same way, and a rule with zero spare bits took reverse traffic that in
+       the base fell through to a lower-priority rule.
+     - high
+     - Entry bit 238 (staging bit 246) is reverse valid, and a way hits in
+       the reverse direction only where it is set, so a rule with zero spare
+       bits behaves as in the base revision. Two entries of one canonical key
+       may stand in the two ways. The insert first looks for an entry of the
+       same canonical key to take the reverse fields (Interface, Symmetric
+       lookup and Writing a symmetric rule).
+     - model tests test_unrelated_rules_with_one_canonical_key,
+       test_base_rules_for_both_directions,
+       test_zero_spare_bits_leave_reverse_to_other_rules and
+       test_insert_joins_reverse_direction; symmetric vectors, slices 0, 2
+       and 6; bench run symmetric (not yet run)
+   * - R4-9
+     - A mask that keeps all 160 key bits meets the stated condition for
+       symmetry (bits 31:0 equal to 63:32, bits 79:64 equal to 95:80). The
+       reply of a flow on another ingress port still gives another masked
+       key, hashes to other buckets and misses.
+     - medium
+     - The condition is a mask that covers both sides of a pair alike and
+       clears every field that differs by direction (ingress port and DSCP,
+       and VLAN where it differs), given in Interface, Writing a symmetric
+       rule.
+     - model test test_mask_must_clear_direction_fields; symmetric vectors,
+       slice 5 (whole key) and slice 7 (whole key less bits 117:104); bench
+       run symmetric (not yet run)
+   * - R4-10
+     - Recomputed with the base slice's own 45.6 ps a level and its write
+       select tree scaled to 288 loads (228 x ln 288 / ln 768, about
+       194 ps), the compare and swap in front of register 4 arrive at about
+       837 ps and leave 11 ps, not the 200 ps that 30 ps a comparator level
+       and 130 ps for the tree gave.
+     - medium
+     - Every figure of the drop's budget uses 45.6 ps a level and the scaled
+       tree. Register 4 no longer carries the exchange (R4-11), and the
+       slack of each endpoint is stated (Specification, Pipeline of the
+       final drop).
+     - first synthesis and routed slice of the drop, sign-off slack of both
+       levels and flat timing (not yet run)
+   * - R4-11
+     - The fallback for a miss at register 4, a multiplexer at the head of
+       the next cycle driven by one registered swap select, puts that
+       select's tree to the hash copy's 96 multiplexers and the multiplexer
+       itself, 121 to 192 ps, on the rule macro address pins, which have
+       92.5 ps of slack. The plan counted 35 ps.
+     - medium
+     - Taken as the design from the start. The comparator loads 12 swap
+       flags beside the hash copy, 8 multiplexers each, and one beside each
+       way's copy through a two-level tree. The hash copy is exchanged by a
+       2:1 multiplexer in front of the Toeplitz hash and each way's copy
+       ahead of its register 5 key copy. Slack is about 185 ps at the flags,
+       47 ps at the macro address pins and 440 ps at the key copies
+       (estimates, Specification, Compare and exchange).
+     - as R4-10
+   * - R4-12
+     - The plan did not say how make keeps building the base revision once
+       the drop changes the slice and the top, which sign-off configuration
+       and limits each revision uses, or what shows that outlines and pins
+       are unchanged.
+     - medium
+     - The base RTL and scripts stay as they are. The drop is a patch in
+       eco/ that make applies to a copy in its own build folder, with its own
+       targets and sign-off configurations at both levels, the same locked
+       limits, and a frozen table on pins, pin order and outline against the
+       base's database. The floorplan check holds slices and SRAM macros to
+       their places in the base (Specification, Build of the final drop).
+     - make signoff of both revisions, the frozen check of the drop at both
+       levels and the floorplan check (not yet run; the targets and the
+       placement check are still to be written)
+   * - R4-13
+     - The two-cycle flow hash is the XOR of a share over the ordered pairs
+       and a share over the other bits. Built with the initial value 0xFFFF
+       in both shares, the constant 0xF6B8 cancels: key 0 leaves with source
+       port 0xC000 instead of 0xF6B8, and every key is off by 0xF6B8.
+     - low
+     - Both shares are linear, and the constant (0x36B8 in the 14 kept
+       bits) is added once, in the partial register of the first cycle
+       (Specification, Flow hash at the top).
+     - model test test_flow_hash_constant_applied_once; symmetric vectors
+       with key 0, a key with only its pairs and a key without them; bench
+       run symmetric (not yet run)
+   * - R4-14
+     - The plan put the compare of the ordered key at register 6 in its text
+       and in the cycle that ends at register 7 in the pipeline table.
+     - low
+     - Text and table follow the slice RTL. Each way compares its register 5
+       key copy with the stored key, before correction, in the cycle that
+       ends at register 6, and the correction completes the match in the
+       cycle that ends at register 7 (Specification, Pipeline and Hash and
+       rule read).
+     - a fault of the text, no test
+   * - R4-15
+     - The size of the drop was given twice, as about 1,700 cells a slice and
+       300 at the top in one place and as 800 and 360 in another.
+     - low
+     - It is given once, with the requirement's estimate beside the plan's
+       own of about 1,000 a slice and 360 at the top (Specification, Size).
+     - first synthesis of the drop (not yet run)
+   * - R4-16
+     - The rule for a slice "whose mask covers a pair" also takes in a mask
+       on the source address alone. Every rule there has orientation 1 and
+       every hit has ``d`` = 0, so the rule never answers the reverse
+       direction as stated.
+     - low
+     - The text says "covers both sides of a pair alike" and describes the
+       one-sided mask (Interface, Writing a symmetric rule).
+     - model test test_one_sided_mask_orders_masked_values
 
 
 The first review also corrected the header output budget to 519 ps less the

@@ -681,3 +681,188 @@ A template arrives as words 0, 1 and
 three macros with word 2, at edge ``e+4`` of word 2. Word 2 that does not
 follow words 0 and 1 of the same template in the two cycles before it writes
 nothing.
+
+Final RTL drop
+--------------
+
+The final drop, which reads revision 2 in ``ID``, makes the service chains
+symmetric. It changes the lookup, the use of the spare bits of a rule entry
+and the flow hash. Everything else in this document holds for it unchanged:
+the ports, the register map, the table write operations, the latency of 14
+cycles, the throughput, the ordering of writes against lookups and the
+resets.
+
+Canonical order
+~~~~~~~~~~~~~~~
+
+For a 160-bit value ``x`` the source side is the pair (``x[31:0]``,
+``x[79:64]``) and the destination side the pair (``x[63:32]``,
+``x[95:80]``), each field an unsigned number. The source side is greater
+when its address is greater, or when the addresses are equal and its port is
+greater. The exchange ``E(x)`` swaps ``x[31:0]`` with ``x[63:32]`` and
+``x[79:64]`` with ``x[95:80]`` and leaves every other bit as it is.
+
+The order ``O(x)`` gives ``E(x)`` with the exchange flag ``e`` = 1 when the
+source side is greater, and ``x`` with ``e`` = 0 otherwise. A value whose
+two sides are equal is a tie, with ``e`` = 0. Both directions of a flow give
+one value of ``O``, and the direction with ``e`` = 0 is the one already in
+canonical order.
+
+Symmetric lookup
+~~~~~~~~~~~~~~~~
+
+For each descriptor slice ``s`` computes ``K`` and ``e`` as ``O(key & M)``,
+so a bit that the mask clears is zero on both sides and never changes the
+order. The hash and the bucket indices are those of `Lookup`_, with this
+``K``. For the entry of way ``w`` the direction is ``d = e XOR`` its
+orientation bit, and way ``w`` hits when its entry, after correction:
+
+* is valid and has no uncorrectable error;
+* holds a masked key equal to ``K``;
+* has ``d`` = 0, or has its reverse valid bit set.
+
+When both ways hit, the higher priority wins and way 0 wins a tie, as in
+`Lookup`_. The ``d`` of the winning way selects the fields of the slice's
+candidate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - Hit
+     - SPI
+     - SI
+     - Template
+   * - 0
+     - forward
+     - SPI
+     - SI
+     - template index
+   * - 1
+     - reverse
+     - reverse SPI
+     - 255
+     - reverse template index
+
+The candidate carries the rule's priority and the fields above. The template
+named there is the one read and checked. An uncorrectable error in it makes
+the slice miss, and the event names that template. The merge across slices,
+the tie rule and the enables are those of `Lookup`_.
+
+An entry with reverse valid clear answers only the direction with ``d`` = 0,
+with its own fields, exactly as in the base revision. A key that it does not
+answer can hit the other way's entry or another slice. Two valid entries with
+one canonical key can therefore stand in the two ways of a slice, and each
+answers the directions that the rules above give it.
+
+Reverse fields of a rule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare bits of `Rule entry`_ hold four fields. Bits 206:0 are as in the
+base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``D``
+     - Staging bits (target 0 or 1)
+     - Field
+   * - 230:207
+     - 238:215
+     - reverse SPI
+   * - 236:231
+     - 244:239
+     - reverse template index
+   * - 237
+     - 245
+     - orientation
+   * - 238
+     - 246
+     - reverse valid
+   * - 239
+     - 247
+     - spare, written as zero
+
+All four fields lie in codeword B (bits 118:87), which the way's second
+256x64 macro holds in its bits 54:23. The code covers them as any data bit,
+and unless ``CTRL.raw`` is set the top computes their check bits. An entry
+whose bits 239:207 are all zero is a rule of the base revision.
+
+Writing a symmetric rule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software writes a rule through `Table writes`_ like any other. For the flow
+of key ``k``, in the direction that the rule's SPI, SI and template serve,
+the rule's masked key is ``O(k & M)`` and its orientation is the ``e`` of
+that order. Where the rule also serves the other direction, software writes
+the reverse SPI and reverse template index and sets reverse valid. That
+direction is then answered at the rule's priority, with SI 255.
+
+Symmetry needs a mask that covers both sides of a pair alike and clears every
+field that differs by direction:
+
+* bits 31:0 of ``M`` equal its bits 63:32;
+* bits 79:64 of ``M`` equal its bits 95:80;
+* bits 117:104 of ``M`` (ingress port and DSCP) are zero.
+
+Where the two directions of a flow can also carry different VLAN IDs, bits
+153:142 must be zero as well. Under any other mask the order is taken in the
+same way, on the masked values, but the two directions of a flow can give
+different keys, and the reverse direction misses the rule. With a mask on the
+source address alone, for example, every nonzero masked source address is
+exchanged into bits 63:32. The rule is then written with that key and
+orientation 1, every key that hits it has ``d`` = 0, and its reverse fields
+are never used.
+
+Under a mask that covers the two sides of a pair unequally, unrelated flows
+can give one canonical key. With source bits 31:8 and destination bits 63:48,
+the rules 10.1.0.0/24 to 20.3.0.0/16 and 20.3.0.0/24 to 10.1.0.0/16 have one
+key. Such rules are written with reverse valid clear, and each then answers
+only its own packets. The same holds for two rules that serve the two
+directions of one flow with priorities or SI values of their own.
+
+The insert procedure of `Occupancy and insertion`_ uses the bucket indices of
+the canonical key, with one step ahead of it. Before rule ``R`` is inserted,
+software looks in its copy of way 0 entry ``i0(R)`` and way 1 entry
+``i1(R)`` for a valid rule ``Q`` with the same canonical key, the other
+orientation and reverse valid clear. If there is one, and ``R`` can be
+answered at ``Q``'s priority with SI 255, software writes ``Q`` again with
+``R``'s SPI and template index as its reverse fields and reverse valid set,
+and ``R`` takes no entry of its own. Otherwise ``R`` is inserted by the steps
+of `Occupancy and insertion`_. The rewrite is one table operation, so each
+lookup sees the entry wholly before or after it. To remove the reverse
+direction alone, software writes the entry again with reverse valid clear.
+
+A few keys need care:
+
+* A rule for a tie is written with orientation 0 and answers with its
+  forward fields. With orientation 1 it answers every lookup with its
+  reverse fields if reverse valid is set, and never hits otherwise.
+* A stored key that is not in canonical order never hits.
+* A slice whose mask clears both pairs sees only ties, so its rules with
+  zero spare bits return what they return in the base revision.
+
+Symmetric flow hash
+~~~~~~~~~~~~~~~~~~~
+
+The flow hash ``F`` of `Header interface`_ is taken, with the same CRC, over
+``O(k')``, where ``k'`` is key bits 159:0 with bits 117:104 (ingress port
+and DSCP) set to zero. For every key ``k``, ``F(k) = F(j)`` for each key
+``j`` that equals ``E(k)`` outside bits 117:104, so both directions of a flow
+give one UDP source port even where they arrive on different ingress ports
+or with different DSCP. The VLAN ID stays in the hash, on the reading that
+both directions of a service chain carry one VLAN. A chip whose flows change
+VLAN with direction needs bits 153:142 cleared as well, which changes the
+RTL and the test vectors.
+
+A key that is already in canonical order (``e`` = 0) gives the base
+revision's ``F`` only where its bits 117:104 are zero. Key 0 gives
+``F`` = 0xF6B8 and the source port 0xF6B8.
+
+Ports and registers of the drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port is added, removed or widened at either level, and no register
+address or field changes. ``ID`` bits 15:8 read 2. Bit 1 of the slice's
+``cand_flags``, zero in the base revision, is ``d`` of the winning way on a
+hit and has no meaning on a miss. The top does not use it.

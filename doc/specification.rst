@@ -53,10 +53,11 @@ Register  Place                   Loads
 4         slice                   masked key
 5         slice                   Toeplitz hash, as bucket indices in the rule
                                   macros' input registers
-6         slice                   rule read data and syndromes
-7         slice                   corrected entries, compare on both ways, way
-                                  select, template index in the template
-                                  macros' input registers
+6         slice                   rule read data, syndromes and the compare of
+                                  each way's key copy with the stored key
+7         slice                   corrected fields, match and way select,
+                                  template index in the template macros' input
+                                  registers
 8         slice                   template read data and syndromes
 9         slice, pin edge         corrected template in the candidate register
 10        top, under each column  merge of the two slices of the column
@@ -86,9 +87,12 @@ only multiplexes the payloads, which arrive over the long wire from the west
 pair merge.
 
 The rule read takes about 240 ps with the derate on the typical SRAM views
-(an estimate). Its syndromes are therefore registered with the read data, and
-correction and the 160-bit compare get register 7 to themselves. The
-template read is split the same way across registers 8 and 9.
+(an estimate). Its syndromes are therefore registered with the read data. The
+160-bit compare is made in the same cycle on the stored key before
+correction. The stored key matches when it equals the lookup key and the
+correction leaves it alone, or when it differs in exactly the one bit that the
+correction inverts. Correction of the fields, the match and the way select get
+register 7. The template read is split the same way across registers 8 and 9.
 
 Delay line
 ----------
@@ -140,9 +144,9 @@ software (see Interface, Registers).
 
 Bits 239:207 of a rule entry (33 bits) are spare. They are written as zero in
 this revision and are covered by the code. The final drop stores the reverse
-SPI (24 bits), the reverse template index (6 bits) and the rule's orientation
-(1 bit) there, which leaves the code, the macros and the entry width as they
-are.
+SPI (24 bits), the reverse template index (6 bits), the rule's orientation
+(1 bit) and a reverse valid bit there, which leaves the code, the macros and
+the entry width as they are.
 
 The mask (160 bits) and the Toeplitz secret (175 bits) of a slice are held in
 flops and written through the same command path as the tables. The usable
@@ -243,7 +247,7 @@ review R3-1). The outline is frozen at 187.92 x 125.28 um, the smallest
 1.5:1 outline at which the base netlist routed without overflow and met
 timing (run record Slice at the frozen outline), where the scan netlist
 fills 26.6% of the core. The 50% target is a listed miss. The final drop
-adds about 8% of cells in the same outline.
+adds its cells in the same outline (see Pipeline of the final drop, Size).
 
 All signal pins are on the long edge that faces the spine of the top, spread
 over its whole width. A register strip about 17 to 20 um deep runs along that
@@ -424,15 +428,325 @@ Final RTL drop
 --------------
 
 The final drop makes the service chains symmetric. Each slice orders the
-address and port pairs under its mask with a compare-and-swap in register 4
-before hashing, so both directions of a flow hit one rule. A reverse hit
-returns the reverse SPI and template from the spare entry bits, with SI set
-to 255. The flow hash of the top becomes symmetric in the free stage of the
-delay line. No port changes, because the candidate bus already carries
-whichever SPI, SI and template the slice selects.
+address and port pairs under its mask before hashing, so both directions of a
+flow hit one rule. A reverse hit returns the reverse SPI and template from the
+spare entry bits, with SI set to 255. The flow hash of the top becomes
+symmetric in the free stage of the delay line. No port changes, because the
+candidate bus already carries whichever SPI, SI and template the slice
+selects.
 
-The drop adds about 1,700 cells a slice (8%) and 300 at the top. The
-outlines, pin positions, slice placement, SRAM placement and the latency
+The outlines, pin positions, slice placement, SRAM placement and the latency
 bound are frozen from the base, and everything else is rebuilt. The four
 points of utilization are recovered by Vt and sizing after closure, not by
 the outline.
+
+Symmetric service chains
+------------------------
+
+In the final drop one rule can serve both directions of a flow. Each slice
+puts the address pair and the port pair of its masked key in canonical order
+before the hash, so a packet and its reply give one masked key, one pair of
+bucket indices and one rule entry. The order compares the masked source
+address with the masked destination address as unsigned numbers and, where
+they are equal, the masked source port with the masked destination port. A
+key whose source side is the greater has both pairs exchanged together, and
+every other key is left as it is. Bits that the mask clears are zero on both
+sides and never change the order.
+
+A rule holds its key in canonical order, together with an orientation bit
+that software sets when the rule's own direction of the flow had to be
+exchanged to reach that order. A lookup whose exchange differs from the
+rule's orientation is in the rule's reverse direction. A forward hit returns
+the rule's SPI, SI and template, as in the base revision. The reverse
+direction hits only where the rule's reverse valid bit is set, and it then
+returns the reverse SPI and the reverse template index from the spare bits of
+the entry, with SI 255. A rule whose spare bits are zero answers its own
+direction only, exactly as in the base revision, and the other direction can
+hit another rule. Priority, the way select, the merge across slices and the
+error handling are those of the base revision, and a reverse hit reads and
+checks the template that it names.
+
+Two rules can share one canonical key. Under a mask that treats the two
+sides of a pair differently, unrelated flows can give one key, and software
+can also keep a rule of its own for each direction of a flow. Each way hits
+only for the directions that its entry answers, so such rules stand together
+in the two ways of a slice or in different slices.
+
+Symmetry needs a mask that covers both sides of a pair alike and clears every
+field that differs by direction, which are the ingress port and DSCP. Under a
+mask that keeps the ingress port, the reply of a flow that arrives on another
+port gives another key and misses. A mask that covers one side of a pair
+only, or the two sides unequally, is ordered in the same way on its masked
+values, but the two directions of a flow then give different keys.
+
+A key whose masked addresses and masked ports are both equal is never
+exchanged, so it counts as forward for a rule of orientation 0. Both
+directions of such a flow carry the same key and cannot be told apart, and
+the rule answers them with the fields that it was written for. The same holds
+in a slice whose mask clears both pairs (tenant VNI, for example). Every key
+is a tie there, and a rule with zero spare bits behaves as in the base
+revision.
+
+The flow hash of the top, which gives the UDP source port, is taken over the
+key with its ingress port and DSCP as zero and its pairs in canonical order.
+The top holds no mask, so this order compares the whole fields. Both
+directions of a flow then leave with one source port, even where they arrive
+on different ports, and the multipath hashing of the underlay keeps them on
+one path. The VLAN ID stays in the hash, on the reading that the two
+directions of a service chain share their VLAN. A chip team whose flows
+change VLAN with direction can ask for bits 153:142 to be cleared as well. A
+key that is already in canonical order keeps the flow hash of the base
+revision only where its ingress port and DSCP are zero.
+
+No port changes. Bit 1 of ``cand_flags``, reserved in the base revision,
+marks a reverse hit. The exact order, the entry layout and the rules that
+software follows are given in Interface, Final RTL drop.
+
+Pipeline of the final drop
+--------------------------
+
+The drop adds no register stage. A descriptor still reaches the header
+interface 14 cycles after acceptance, against the bound of 17, and the
+three reserve stages stay unspent. The compare goes into the slice's
+register 4 stage and the exchange into its register 5 stage, the spare
+fields into the path of registers 6 and 7, and the ordering of the flow hash
+into the free stage of the top's delay line. Registers are numbered as in
+Pipeline, by the edge that loads them.
+
+The base slack was read from the routed base slice at the frozen outline, at
+the slow corner with extracted parasitics. The drop's figures add the logic
+that the drop puts on each path at the base slice's own delay of 45.6 ps a
+level (its write select tree, 228 ps over five stages). A buffer tree is
+taken as that tree's 228 ps scaled by the logarithm of its load count, so 96
+loads cost about 157 ps. All figures rest on typical-only SRAM views and are
+estimates, and the first routed slice of the drop replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Base slack (ps)
+     - Drop slack (ps)
+     - Added by the drop
+   * - register 4, masked key in the hash copy and each way's copy
+     - 343.6
+     - about 340
+     - comparator loads on the command register, no added level
+   * - register 4, swap flags
+     - none
+     - about 185
+     - comparator and a two-level tree
+   * - rule macro address pins
+     - 92.5
+     - about 47
+     - 2:1 multiplexer in front of the Toeplitz hash
+   * - register 5 key copies
+     - 642.3
+     - about 440
+     - flag tree and 2:1 multiplexer
+   * - register 6
+     - 139.7
+     - about 140
+     - 32 more field bits a way, no added level
+   * - template macro address pins
+     - 96.1
+     - about 96
+     - direction select and reverse valid term, no added level
+   * - register 7
+     - 268.3
+     - about 268
+     - as the template address
+   * - register 8
+     - 97.0
+     - 97.0
+     - none
+   * - top, pair register (delay line register 3)
+     - none
+     - about 245
+     - pair compare, fan-out and exchange
+   * - top, flow hash (delay line register 4)
+     - plain copy
+     - about 400
+     - CRC share of the ordered pairs
+
+Compare and exchange
+~~~~~~~~~~~~~~~~~~~~
+
+The compare is made in the cycle that ends at register 4, beside the base
+logic of that stage, and the exchange in the cycle that ends at register 5.
+The command register is loaded at the pins within the 45% input budget, so
+no logic can stand in front of it. Register 4 keeps the base path, the write
+select's five-stage tree to 768 register inputs and the wire to each way's
+copy, and the masked key is registered there unexchanged.
+
+The comparator reads the command data and the mask directly. The mask AND
+of the four pair fields forms its first level, so a bit that the mask clears
+is zero on both sides and takes no part. Per bit, the comparator forms
+greater and equal, and a tree of five levels merges them over the 32 address
+bits. The 16-bit port compare runs beside it in four levels and is ready
+first. One level combines them into the swap select, which is the address
+greater flag, or address equal and port greater, and with the lookup valid
+of register 3. The valid term keeps a table write unexchanged. Write words
+pass this stage unmasked, and an exchanged word would store its codewords
+with exchanged bits.
+
+The swap select drives a two-level tree to the swap flags of register 4:
+12 flags beside the hash copy of the masked key, each for 8 of its 96
+multiplexers, one flag beside each way's copy, and the order flag of the
+lookup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path to the swap flags
+     - ps
+   * - clock to output of the command register
+     - 80
+   * - comparator, 8 levels with the mask AND
+     - 365
+   * - tree to the flags, 2 levels
+     - 91
+   * - wire to each way's copy
+     - 128
+   * - arrival after the clock edge
+     - 664
+   * - slack against 848 ps
+     - about 185
+
+In the next cycle each flag of the hash copy selects, for its 8 pair bits,
+between the bit and its partner in a 2:1 multiplexer in front of the
+Toeplitz hash. The flag is a local register with 8 loads, so the multiplexer
+adds one level to the hash path. With the XOR tree of each hash bit balanced
+as in the base, that leaves about 47 ps at the rule macro address pins. The
+tree has room for the level, because 96 inputs at depth 7 and 64 at depth 8
+fill a tree of the base's depth. A tree built for the later arrival of the
+exchanged bits therefore keeps the base's depth, and it is written out in
+that form if the routed drop misses at these pins.
+
+Each way's flag drives the 96 multiplexers in front of that way's register 5
+key copy through a buffer tree, about 157 ps and one level, which leaves
+about 440 ps of the 642.3 ps there. The write word of each way, the secret
+and the template words are taken from register 4 as in the base revision,
+and a write word is never exchanged.
+
+An exchange in front of register 4 instead would put the comparator and a
+288-load select tree ahead of the multiplexers of all three copies, which
+leaves about 11 ps at the base's delay a level.
+
+The order flag travels with the valid bits to registers 5 and 6 and reaches
+the direction select in cycle 7. Register 4 otherwise keeps its width.
+
+Hash and rule read
+~~~~~~~~~~~~~~~~~~
+
+The Toeplitz hash and the rule read take the ordered key. Each way's key copy
+of register 5 holds the ordered key, and the compare with the stored
+canonical key is made as in the base revision. In the cycle that ends at
+register 6 each way forms, beside the syndrome trees, the difference between
+its key copy and the stored key and the syndrome of the codeword with the key
+copy in its key bits. In the cycle that ends at register 7 the correction
+completes the match.
+
+The field register of each way grows from 47 to 79 bits to take the reverse
+SPI, reverse template index, orientation and reverse valid (entry bits
+238:207) from the read data. The upper one-hot group of codeword B's syndrome
+gains the values 6 and 7 for the columns of these bits (95 to 126). These are
+register copies of read data beside the existing fields and add no level of
+logic.
+
+Direction select
+~~~~~~~~~~~~~~~~
+
+In the cycle that ends at register 7, each way corrects its spare fields
+like the base fields, with one AND of the two one-hot syndrome groups and
+one XOR a bit. The way's direction is the order flag XOR its orientation,
+and the way's hit gains the term that the direction is forward or reverse
+valid is set. That term is ready after about 4 levels and enters the final
+AND of the hit, which is still ready before the 8-bit priority compare of the
+way select (about 6 levels), so the select keeps its 7 levels.
+
+The direction then selects the way's template index (reverse or forward),
+its SPI (reverse or forward) and its SI (forced to 255 on a reverse hit, one
+OR a bit). These selects feed the data inputs of the existing way
+multiplexer, about 4 levels against 7 on its select, so the template macro
+address path (96.1 ps) and register 7 (268.3 ps) gain no level. One flop is
+added at register 7, the direction of the winning way, which travels to
+register 8 and into bit 1 of ``cand_flags`` at register 9.
+
+Registers 8 and 9 are otherwise unchanged. The template read uses the index
+selected in cycle 7, and a template error event names that index.
+
+Flow hash at the top
+~~~~~~~~~~~~~~~~~~~~
+
+In the base the delay line computes the CRC from B1 (register 2) into its
+register 3, beside B1 at the spine centre. The drop splits this over
+registers 3 and 4, using the stage left free for it. The CRC is affine in its
+input, so the flow hash is
+
+   F = L(P) XOR L(Q) XOR C,
+
+where ``P`` is the key with bits 95:0 in canonical order and bits 159:96
+zero, ``Q`` the key with bits 95:0 and 117:104 zero, ``L`` the CRC over 160
+bits from initial value 0, and ``C`` = 0xF6B8 the CRC of 160 zero bits from
+0xFFFF. Only 14 bits of ``F``
+reach the header, so ``C`` counts as 0x36B8.
+
+In the cycle that ends at register 3 the unmasked pairs are compared as in
+the slice and exchanged into a 96-bit pair register, and ``L(Q) XOR C`` goes
+into a 14-bit partial register. Bits 117:104 enter neither. In the cycle that
+ends at register 4, ``L(P)`` is formed and XORed with the partial register.
+The constant is added once, in the partial register only. Added in both
+shares it would cancel, and key 0 would leave with source port 0xC000
+instead of 0xF6B8.
+
+Cycle 3 holds about 7 compare levels, a 96-load fan-out and a multiplexer,
+about 602 ps of arrival, and cycle 4 about 8 XOR levels, about 445 ps. Neither
+has a long wire, and the delay line keeps its 12 stages.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Requirement's estimate (cells)
+     - This plan's estimate (cells)
+   * - slice
+     - about 1,700 (8%)
+     - about 1,000
+   * - top
+     - about 300
+     - about 360
+
+The plan's slice figure counts about 380 cells for the comparator, about 290
+multiplexers for the exchange in the hash copy and the two way copies, about
+40 for the flags and their trees, about 200 for the spare-field registers
+and their correction in both ways, and about 90 for the direction select,
+the reverse valid term and the added flags. The top's figure counts the
+96-bit pair register, its multiplexers, the comparator and the 14-bit
+partial register. The first synthesis of the drop replaces both estimates.
+
+Build of the final drop
+-----------------------
+
+Both revisions are delivered and signed off, so the base stays buildable as
+it was frozen. Its RTL, testbench and flow scripts are not edited for the
+drop, and make rebuilds the base database, views and GDS from the checkout
+as before.
+
+The drop's changes to the RTL and the testbench are one patch in eco/,
+applied with ``patch -p1`` from the repository root. Make copies the
+repository's files into the drop's own build folder, applies the patch to
+the copy and builds both levels from it, with the base's flow scripts and
+constraints. The drop has its own make targets for the slice and the top,
+from synthesis to GDS and the hand-off views, and make signoff builds and
+signs off both revisions.
+
+Each level of the drop has its own sign-off configuration. It includes the
+same locked limits file as the base level and has a frozen table against the
+base's final database of that level, which keeps the pins, the pin order and
+the outline. The project's floorplan check holds every slice instance of the
+top and every SRAM macro of the slice to its place and orientation in the
+base database. The testbench measures the latency in both revisions.

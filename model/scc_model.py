@@ -1,4 +1,4 @@
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 SLICES = 8
 WAYS = 2
@@ -48,6 +48,28 @@ def descriptor(**values):
         lsb, width = FIELDS[name]
         word |= (value & ((1 << width) - 1)) << lsb
     return word
+
+
+# pair order of the final drop
+def swap_pairs(key):
+    swapped = key & ~field_mask("src_addr", "dst_addr", "src_port", "dst_port")
+    for first, second in (("src_addr", "dst_addr"), ("src_port", "dst_port")):
+        swapped |= get_field(key, first) << FIELDS[second][0]
+        swapped |= get_field(key, second) << FIELDS[first][0]
+    return swapped
+
+
+# fields that can differ between the two directions of one flow
+DIRECTION_FIELDS = field_mask("dscp", "ingress_port")
+
+
+def order_pairs(key):
+    """Return the key with its pairs in canonical order, and whether they were swapped."""
+    source = get_field(key, "src_addr"), get_field(key, "src_port")
+    destination = get_field(key, "dst_addr"), get_field(key, "dst_port")
+    if source > destination:
+        return swap_pairs(key), True
+    return key, False
 
 
 # sec-ded (128,120)
@@ -144,6 +166,12 @@ def crc16(value, width=KEY_BITS):
     return crc
 
 
+def flow_hash(key, symmetric=False):
+    if symmetric:
+        key = order_pairs(key & ~DIRECTION_FIELDS)[0]
+    return crc16(key & KEY_MASK)
+
+
 # rule entry
 @dataclass(frozen=True)
 class Rule:
@@ -153,6 +181,10 @@ class Rule:
     si: int
     template: int
     valid: int = 1
+    reverse_spi: int = 0
+    reverse_template: int = 0
+    orientation: int = 0
+    reverse_valid: int = 0
     spare: int = 0
 
     def pack(self):
@@ -162,7 +194,11 @@ class Rule:
                 | (self.spi & 0xFFFFFF) << 169
                 | (self.si & 0xFF) << 193
                 | (self.template & 0x3F) << 201
-                | (self.spare & ((1 << 33) - 1)) << 207)
+                | (self.reverse_spi & 0xFFFFFF) << 207
+                | (self.reverse_template & 0x3F) << 231
+                | (self.orientation & 1) << 237
+                | (self.reverse_valid & 1) << 238
+                | (self.spare & 1) << 239)
 
     @classmethod
     def unpack(cls, data):
@@ -172,7 +208,17 @@ class Rule:
                    spi=data >> 169 & 0xFFFFFF,
                    si=data >> 193 & 0xFF,
                    template=data >> 201 & 0x3F,
-                   spare=data >> 207)
+                   reverse_spi=data >> 207 & 0xFFFFFF,
+                   reverse_template=data >> 231 & 0x3F,
+                   orientation=data >> 237 & 1,
+                   reverse_valid=data >> 238 & 1,
+                   spare=data >> 239 & 1)
+
+
+def flow_rule(key, mask, **fields):
+    """A rule of the final drop for the flow of key in its forward direction."""
+    ordered, swapped = order_pairs(key & mask)
+    return Rule(key=ordered, orientation=int(swapped), **fields)
 
 
 # template entry
@@ -253,39 +299,66 @@ class Event:
     entry: int
 
 
+REVERSE_SI = 255
+
+
 @dataclass
 class Candidate:
     rule: Rule
     template: int
+    reverse: bool = False
+
+    @property
+    def spi(self):
+        return self.rule.reverse_spi if self.reverse else self.rule.spi
+
+    @property
+    def si(self):
+        return REVERSE_SI if self.reverse else self.rule.si
 
 
 class Slice:
-    def __init__(self):
+    def __init__(self, symmetric=False):
+        self.symmetric = symmetric
         self.mask = 0
         self.secret = 0
         self.ways = [[0] * ENTRIES for _ in range(WAYS)]
         self.templates = [0] * TEMPLATES
 
-    def lookup(self, key):
+    def lookup_key(self, key):
+        """The masked key that is hashed and compared, and whether its pairs were swapped."""
         masked = key & self.mask
+        if self.symmetric:
+            return order_pairs(masked)
+        return masked, False
+
+    def lookup(self, key):
+        masked, swapped = self.lookup_key(key)
         indices = buckets(masked, self.secret)
         reads = []
         best = None
+        reverse = False
         for way, index in enumerate(indices):
             data, status = read_codewords(self.ways[way][index], 2)
             reads.append((status, way, index))
             rule = Rule.unpack(data)
             if status == UNCORRECTABLE or not rule.valid or rule.key != masked:
                 continue
+
+            # the spare bits are read only by the final drop
+            direction = self.symmetric and bool(swapped) != bool(rule.orientation)
+            if direction and not rule.reverse_valid:
+                continue
             if best is None or rule.priority > best.priority:
-                best = rule
+                best, reverse = rule, direction
 
         candidate = None
         if best is not None:
-            template, status = read_codewords(self.templates[best.template], 6)
-            reads.append((status, TEMPLATE, best.template))
+            index = best.reverse_template if reverse else best.template
+            template, status = read_codewords(self.templates[index], 6)
+            reads.append((status, TEMPLATE, index))
             if status != UNCORRECTABLE:
-                candidate = Candidate(best, template)
+                candidate = Candidate(best, template, reverse)
 
         for severity in (UNCORRECTABLE, CORRECTED):
             for status, table, entry in reads:
@@ -295,8 +368,9 @@ class Slice:
 
 
 class Classifier:
-    def __init__(self, slices=SLICES):
-        self.slices = [Slice() for _ in range(slices)]
+    def __init__(self, slices=SLICES, symmetric=False):
+        self.symmetric = symmetric
+        self.slices = [Slice(symmetric) for _ in range(slices)]
         self.core_reset()
 
     def core_reset(self):
@@ -351,8 +425,8 @@ class Classifier:
 
         length, image = 0, 0
         if winner is not None:
-            length, image = build_header(winner.template, winner.rule.spi, winner.rule.si,
-                                         packet_length, crc16(key))
+            length, image = build_header(winner.template, winner.spi, winner.si,
+                                         packet_length, flow_hash(key, self.symmetric))
         self.count(events, length)
         return length, tag, image, events
 
@@ -392,6 +466,19 @@ class RuleTable:
         for way, entry, item in writes or []:
             self.ways[way][entry] = item
         return writes
+
+    def add_reverse(self, rule):
+        """Insert of the final drop: a rule for the other direction of a stored rule joins its entry."""
+        first, second = self.indices(rule)
+        for way, entry in ((0, first), (1, second)):
+            item = self.ways[way][entry]
+            if (item is not None and item.key == rule.key and item.orientation != rule.orientation
+                    and not item.reverse_valid):
+                joined = replace(item, reverse_spi=rule.spi, reverse_template=rule.template,
+                                 reverse_valid=1)
+                self.ways[way][entry] = joined
+                return [(way, entry, joined)]
+        return self.insert(rule)
 
     def move(self, rule, first, second):
         occupant = self.ways[0][first]

@@ -1,6 +1,7 @@
 import random
 import sys
 import unittest
+from dataclasses import replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -10,6 +11,8 @@ import make_vectors  # noqa: E402
 import scc_model as m  # noqa: E402
 
 FIVE_TUPLE = m.field_mask("src_addr", "dst_addr", "src_port", "dst_port", "protocol")
+PAIRS = m.field_mask("src_addr", "dst_addr", "src_port", "dst_port")
+DIRECTION_FIELDS = m.field_mask("dscp", "ingress_port")
 
 
 def textbook_checksum(data):
@@ -100,11 +103,12 @@ class HashTest(unittest.TestCase):
 class Bench:
     """A classifier with rules written through the command path."""
 
-    def __init__(self):
-        self.model = m.Classifier()
-        self.generator = random.Random(5)
+    def __init__(self, mask=FIVE_TUPLE, symmetric=False, seed=5):
+        self.model = m.Classifier(symmetric=symmetric)
+        self.generator = random.Random(seed)
+        self.mask = mask
         for number in range(m.SLICES):
-            self.model.apply_op(number, 3, 0, FIVE_TUPLE)
+            self.model.apply_op(number, 3, 0, mask)
             self.model.apply_op(number, 4, 0, self.generator.getrandbits(175))
             self.write_template(number, 0, vlan=None)
             self.write_template(number, 1, vlan=100)
@@ -336,11 +340,376 @@ class InsertTest(unittest.TestCase):
         self.assertIsNone(table.insert("c"))
 
 
+def reverse_key(key):
+    return m.swap_pairs(key)
+
+
+class SymmetricBench(Bench):
+    """A classifier of the final drop, with its rules written as software writes them."""
+
+    def __init__(self, mask=FIVE_TUPLE):
+        super().__init__(mask, symmetric=True, seed=8)
+        self.key = m.descriptor(src_addr=0x0A000001, dst_addr=0x0A000002, src_port=40000,
+                                dst_port=443, protocol=6, vni=0x1234)
+
+    def place_flow(self, key, number=0, way=0, priority=10, **fields):
+        fields = dict(dict(spi=0x00F0F0, si=7, template=0, reverse_spi=0x00B0B0,
+                           reverse_template=1, reverse_valid=1), **fields)
+        rule = m.flow_rule(key, self.mask, priority=priority, **fields)
+        entry = m.buckets(rule.key, self.model.slices[number].secret)[way]
+        self.model.apply_op(number, way, entry, m.pack_codewords(rule.pack(), 2, encode=False))
+        return rule, entry
+
+    def result(self, key):
+        hdr_len, _, data, events = self.model.lookup(key | 100 << 160)
+        if hdr_len == 0:
+            return None
+        image = data.to_bytes(80, "big")
+        offset = 18 if hdr_len == 78 else 14
+        return dict(length=hdr_len, spi=field_bytes(image, offset + 40, 3), si=image[offset + 43],
+                    port=field_bytes(image, offset + 20, 2), events=events)
+
+
+FORWARD = dict(length=74, spi=0x00F0F0, si=7)
+REVERSE = dict(length=78, spi=0x00B0B0, si=255)
+
+
+class SymmetricTest(unittest.TestCase):
+    def setUp(self):
+        self.bench = SymmetricBench()
+
+    def check(self, key, expected):
+        result = self.bench.result(key)
+        self.assertIsNotNone(result)
+        self.assertEqual({name: result[name] for name in expected}, expected)
+
+    def test_forward_hit(self):
+        self.bench.place_flow(self.bench.key)
+        self.check(self.bench.key, FORWARD)
+
+    def test_reverse_hit(self):
+        self.bench.place_flow(self.bench.key)
+        self.check(reverse_key(self.bench.key), REVERSE)
+
+    def test_both_directions_one_rule(self):
+        unit = self.bench.model.slices[0]
+        forward, backward = self.bench.key, reverse_key(self.bench.key)
+        self.assertEqual(unit.lookup_key(forward)[0], unit.lookup_key(backward)[0])
+        _, entry = self.bench.place_flow(forward)
+        written = [(way, index) for way in range(m.WAYS) for index in range(m.ENTRIES)
+                   if unit.ways[way][index]]
+        self.assertEqual(written, [(0, entry)])
+        self.check(forward, FORWARD)
+        self.check(backward, REVERSE)
+
+    def test_rule_written_from_higher_address(self):
+        backward = reverse_key(self.bench.key)
+        rule, _ = self.bench.place_flow(backward)
+        self.assertEqual((rule.orientation, rule.key), (1, self.bench.key & FIVE_TUPLE))
+        self.check(backward, FORWARD)
+        self.check(self.bench.key, REVERSE)
+
+    def test_reverse_si_is_255_whatever_the_rule_holds(self):
+        for si in (0, 1, 254, 255):
+            rule = m.flow_rule(self.bench.key, FIVE_TUPLE, priority=10, spi=1, si=si, template=0,
+                               reverse_spi=2, reverse_template=0, reverse_valid=1)
+            entry = m.buckets(rule.key, self.bench.model.slices[0].secret)[0]
+            self.bench.model.apply_op(0, 0, entry, m.pack_codewords(rule.pack(), 2, encode=False))
+            self.check(self.bench.key, dict(spi=1, si=si))
+            self.check(reverse_key(self.bench.key), dict(spi=2, si=255))
+
+    def test_ports_decide_between_equal_addresses(self):
+        key = m.descriptor(src_addr=0x0A000001, dst_addr=0x0A000001, src_port=443, dst_port=40000,
+                           protocol=6)
+        self.assertEqual(m.order_pairs(key), (key, False))
+        self.assertTrue(m.order_pairs(reverse_key(key))[1])
+        self.bench.place_flow(reverse_key(key))
+        self.check(reverse_key(key), FORWARD)
+        self.check(key, REVERSE)
+
+    def test_tie_is_forward(self):
+        key = m.descriptor(src_addr=0x0A000001, dst_addr=0x0A000001, src_port=80, dst_port=80,
+                           protocol=17)
+        self.assertEqual(reverse_key(key), key)
+        self.assertEqual(m.order_pairs(key), (key, False))
+        rule, _ = self.bench.place_flow(key)
+        self.assertEqual(rule.orientation, 0)
+        self.check(key, FORWARD)
+
+    def test_tie_with_orientation_set_is_reverse(self):
+        key = m.descriptor(src_addr=0x0A000001, dst_addr=0x0A000001, src_port=80, dst_port=80)
+        rule, entry = self.bench.place_flow(key)
+        stage = m.pack_codewords(replace(rule, orientation=1).pack(), 2, encode=False)
+        self.bench.model.apply_op(0, 0, entry, stage)
+        self.check(key, REVERSE)
+
+    def test_cleared_bits_do_not_order(self):
+        prefixes = make_vectors.ADDRESS_PREFIXES | m.field_mask("src_port", "dst_port")
+        self.bench = SymmetricBench(prefixes)
+
+        # with equal prefixes the host bytes would swap this key, the ports do not
+        key = m.descriptor(src_addr=0x0A0002FE, dst_addr=0x0A000201, src_port=5, dst_port=6)
+        self.assertTrue(m.order_pairs(key)[1])
+        self.assertFalse(self.bench.model.slices[0].lookup_key(key)[1])
+        self.bench.place_flow(key)
+        self.check(key, FORWARD)
+        self.check(key ^ 0xFF, FORWARD)
+        self.check(reverse_key(key) ^ 0x42 << 32, REVERSE)
+
+        # and here the host bytes would keep the order that the ports swap
+        key = m.descriptor(src_addr=0x0A000301, dst_addr=0x0A0003FE, src_port=9, dst_port=8)
+        self.assertFalse(m.order_pairs(key)[1])
+        self.assertTrue(self.bench.model.slices[0].lookup_key(key)[1])
+        self.bench.place_flow(key, number=1)
+        self.check(key, FORWARD)
+        self.check(reverse_key(key) ^ 0xFF << 32, REVERSE)
+
+        # the prefixes decide before the ports
+        key = m.descriptor(src_addr=0x0A000401, dst_addr=0x0A0005FE, src_port=9, dst_port=8)
+        self.assertFalse(self.bench.model.slices[0].lookup_key(key)[1])
+
+    def test_mask_without_pairs_never_swaps(self):
+        vni = m.field_mask("vni")
+        self.bench = SymmetricBench(vni)
+        base = Bench()
+        generator = random.Random(9)
+        for number in range(m.SLICES):
+            base.model.apply_op(number, 3, 0, vni)
+            base.model.apply_op(number, 4, 0, self.bench.model.slices[number].secret)
+        rule = m.Rule(key=self.bench.key & vni, priority=5, spi=0x0A0A0A, si=3, template=0)
+        for model in (base.model, self.bench.model):
+            entry = m.buckets(rule.key, model.slices[4].secret)[1]
+            model.apply_op(4, 1, entry, m.pack_codewords(rule.pack(), 2, encode=False))
+        for _ in range(200):
+            key = self.bench.key & vni | generator.getrandbits(160) & ~vni & m.KEY_MASK
+            self.assertFalse(self.bench.model.slices[4].lookup_key(key)[1])
+            drop, old = self.bench.model.lookup(key), base.model.lookup(key)
+            self.assertEqual(drop[0], old[0])
+            self.assertEqual(self.bench.result(key)["spi"], 0x0A0A0A)
+
+            # only the source port and the checksum can differ, since the flow hash is symmetric
+            ignored = 0xFFFF << 8 * (80 - 14 - 22) | 0xFFFF << 8 * (80 - 14 - 12)
+            self.assertEqual(drop[2] & ~ignored, old[2] & ~ignored)
+
+    def test_one_sided_mask_orders_masked_values(self):
+        source = 0xFFFFFF00
+        self.bench = SymmetricBench(source)
+        key = m.descriptor(src_addr=0x0A0B0C0D, dst_addr=0x01020304)
+        rule, _ = self.bench.place_flow(key)
+        self.assertEqual((rule.key, rule.orientation), (0x0A0B0C00 << 32, 1))
+        self.check(key, FORWARD)
+        self.assertIsNone(self.bench.result(reverse_key(key)))
+
+    def test_spare_bit_layout(self):
+        rule = m.Rule(key=0, priority=0, spi=0, si=0, template=0, valid=0,
+                      reverse_spi=0xA5A5A5, reverse_template=0x2B, orientation=1, reverse_valid=1)
+        data = rule.pack()
+        self.assertEqual(data >> 207 & 0xFFFFFF, 0xA5A5A5)
+        self.assertEqual(data >> 231 & 0x3F, 0x2B)
+        self.assertEqual(data >> 237 & 1, 1)
+        self.assertEqual(data >> 238 & 1, 1)
+        self.assertEqual(data >> 239, 0)
+        self.assertEqual(m.Rule.unpack(data), rule)
+
+        # in the staging register, codeword b holds entry bits 239:120 at 247:128
+        stage = m.pack_codewords(data, 2, encode=False)
+        self.assertEqual(stage >> 215 & 0xFFFFFF, 0xA5A5A5)
+        self.assertEqual(stage >> 239 & 0x3F, 0x2B)
+        self.assertEqual(stage >> 245 & 1, 1)
+        self.assertEqual(stage >> 246 & 1, 1)
+        self.assertEqual(stage >> 247 & 1, 0)
+
+        # the base fields are where they were
+        base = m.Rule(key=1, priority=2, spi=3, si=4, template=5)
+        self.assertEqual(base.pack(), 1 | 2 << 160 | 1 << 168 | 3 << 169 | 4 << 193 | 5 << 201)
+
+    def test_code_covers_spare_bits(self):
+        rule, entry = self.bench.place_flow(self.bench.key)
+        unit = self.bench.model.slices[0]
+        for bit in (215, 239, 245, 246):
+            stage = m.pack_codewords(rule.pack(), 2) ^ 1 << bit
+            self.bench.model.apply_op(0, 0, entry, stage, raw=True)
+            self.check(self.bench.key, FORWARD)
+            self.check(reverse_key(self.bench.key), REVERSE)
+            self.assertEqual(self.bench.result(self.bench.key)["events"],
+                             [m.Event(0, False, m.WAY0, entry)])
+            self.assertEqual(unit.ways[0][entry], stage)
+
+    def test_reverse_template_error_names_reverse_template(self):
+        _, entry = self.bench.place_flow(self.bench.key)
+        self.bench.corrupt(0, m.TEMPLATE, 1, 300, 310)
+        self.check(self.bench.key, FORWARD)
+        self.assertIsNone(self.bench.result(reverse_key(self.bench.key)))
+        self.assertEqual(self.bench.model.lookup(reverse_key(self.bench.key))[3],
+                         [m.Event(0, True, m.TEMPLATE, 1)])
+
+    def test_symmetric_source_port(self):
+        generator = random.Random(10)
+        for _ in range(200):
+            key = generator.getrandbits(160)
+            ordered = m.order_pairs(key & ~DIRECTION_FIELDS)[0]
+            self.assertEqual(m.flow_hash(key, True), m.flow_hash(reverse_key(key), True))
+            self.assertEqual(m.flow_hash(key, True), bytewise_crc(ordered.to_bytes(20, "big")))
+        self.bench.place_flow(self.bench.key)
+        forward = self.bench.result(self.bench.key)["port"]
+        self.assertEqual(forward, self.bench.result(reverse_key(self.bench.key))["port"])
+        self.assertEqual(forward, 0xC000 | m.flow_hash(self.bench.key, True) & 0x3FFF)
+
+    def test_base_flow_hash_unchanged(self):
+        key = reverse_key(self.bench.key)
+        self.assertEqual(m.flow_hash(key), m.crc16(key))
+        self.assertNotEqual(m.flow_hash(key), m.flow_hash(self.bench.key))
+
+    def test_flow_hash_ignores_ingress_port_and_dscp(self):
+        forward = m.descriptor(src_addr=0x0A000002, dst_addr=0x0A000001, src_port=5000,
+                               dst_port=80, protocol=6, ingress_port=3)
+        reply = m.descriptor(src_addr=0x0A000001, dst_addr=0x0A000002, src_port=80,
+                             dst_port=5000, protocol=6, ingress_port=7)
+
+        # ordered with these fields in, the two directions leave on two source ports
+        self.assertEqual(m.crc16(m.order_pairs(forward)[0]), 0xBDAB)
+        self.assertEqual(m.crc16(m.order_pairs(reply)[0]), 0x1357)
+
+        self.assertEqual(m.flow_hash(forward, True), m.flow_hash(reply, True))
+        reply |= m.descriptor(dscp=46)
+        self.assertEqual(m.flow_hash(forward, True), m.flow_hash(reply, True))
+        self.assertEqual(m.flow_hash(forward, True),
+                         m.crc16(reverse_key(forward & ~DIRECTION_FIELDS)))
+
+        # vlan stays in the hash
+        tagged = reply | m.descriptor(vlan=100)
+        self.assertNotEqual(m.flow_hash(tagged, True), m.flow_hash(forward, True))
+
+        # a key already in order keeps the base value only where these fields are zero
+        self.assertFalse(m.order_pairs(reply)[1])
+        self.assertNotEqual(m.flow_hash(reply, True), m.flow_hash(reply))
+        plain = reply & ~DIRECTION_FIELDS
+        self.assertEqual(m.flow_hash(plain, True), m.flow_hash(plain))
+
+    def test_flow_hash_constant_applied_once(self):
+        pairs_only = m.descriptor(src_addr=0x0A000002, dst_addr=0x0A000001, src_port=5000,
+                                  dst_port=80)
+        others_only = m.descriptor(protocol=17, dscp=10, ingress_port=9, vni=0x123456, vlan=100,
+                                   reserved=5)
+        constant = m.crc16(0)
+        self.assertEqual(constant, 0xF6B8)
+        for key in (0, pairs_only, others_only, random.Random(11).getrandbits(160)):
+            ordered = m.order_pairs(key & ~DIRECTION_FIELDS)[0]
+            shares = m.crc16(ordered & PAIRS) ^ m.crc16(ordered & ~PAIRS)
+            self.assertEqual(shares ^ constant, m.flow_hash(key, True), hex(key))
+
+        # key 0 leaves with source port 0xf6b8, and 0xc000 if the constant cancels
+        self.bench = SymmetricBench(m.field_mask("vni"))
+        self.bench.place_flow(0)
+        self.assertEqual(self.bench.result(0)["port"], 0xF6B8)
+        self.assertEqual(self.bench.result(pairs_only)["port"],
+                         0xC000 | m.crc16(reverse_key(pairs_only)) & 0x3FFF)
+
+    def test_mask_must_clear_direction_fields(self):
+        forward = self.bench.key | m.descriptor(ingress_port=3, dscp=10)
+        reply = reverse_key(self.bench.key) | m.descriptor(ingress_port=7, dscp=46)
+
+        # a full mask treats the sides of each pair alike, but keeps the ingress port
+        self.bench = SymmetricBench(m.KEY_MASK)
+        self.bench.place_flow(forward)
+        self.check(forward, FORWARD)
+        self.check(reverse_key(forward), REVERSE)
+        self.assertIsNone(self.bench.result(reply))
+
+        self.bench = SymmetricBench(m.KEY_MASK & ~DIRECTION_FIELDS)
+        self.bench.place_flow(forward)
+        self.check(forward, FORWARD)
+        self.check(reply, REVERSE)
+        self.assertEqual(self.bench.result(forward)["port"], self.bench.result(reply)["port"])
+
+    def test_unrelated_rules_with_one_canonical_key(self):
+        first = m.descriptor(src_addr=0x0A010000, dst_addr=0x14030000)
+        second = m.descriptor(src_addr=0x14030000, dst_addr=0x0A010000)
+        packets = (m.descriptor(src_addr=0x0A010005, dst_addr=0x14030909),
+                   m.descriptor(src_addr=0x14030007, dst_addr=0x0A010404))
+        base = dict(reverse_spi=0, reverse_template=0, reverse_valid=0)
+
+        # in one slice, one rule a way, and in two slices
+        for places in (((0, 0), (0, 1)), ((0, 0), (1, 0))):
+            self.bench = SymmetricBench(make_vectors.SOURCE_24_DESTINATION_16)
+            unit = self.bench.model.slices[0]
+            self.assertEqual(unit.lookup_key(packets[0])[0], unit.lookup_key(packets[1])[0])
+            (number, way), (other, other_way) = places
+            self.bench.place_flow(first, number, way, priority=10, spi=100, si=254, **base)
+            self.bench.place_flow(second, other, other_way, priority=20, spi=200, si=250, **base)
+            self.check(packets[0], dict(spi=100, si=254))
+            self.check(packets[1], dict(spi=200, si=250))
+
+    def test_base_rules_for_both_directions(self):
+        forward, backward = self.bench.key, reverse_key(self.bench.key)
+        base = dict(reverse_spi=0, reverse_template=0, reverse_valid=0)
+        self.bench.place_flow(forward, way=0, priority=10, spi=100, si=254, **base)
+        self.bench.place_flow(backward, way=1, priority=20, spi=200, si=250, **base)
+        self.check(forward, dict(spi=100, si=254))
+        self.check(backward, dict(spi=200, si=250))
+
+    def test_zero_spare_bits_leave_reverse_to_other_rules(self):
+        forward, backward = self.bench.key, reverse_key(self.bench.key)
+        self.bench.place_flow(forward, priority=90, reverse_valid=0)
+        self.check(forward, FORWARD)
+        self.assertIsNone(self.bench.result(backward))
+        self.bench.place_flow(backward, number=3, priority=5, spi=0x000300,
+                              reverse_spi=0, reverse_template=0, reverse_valid=0)
+        self.check(backward, dict(spi=0x000300, si=7))
+        self.check(forward, FORWARD)
+
+    def test_insert_joins_reverse_direction(self):
+        unit = self.bench.model.slices[0]
+        table = m.RuleTable(lambda rule: m.buckets(rule.key, unit.secret))
+        forward = m.flow_rule(self.bench.key, FIVE_TUPLE, priority=10, spi=0x00F0F0, si=7,
+                              template=0)
+        backward = m.flow_rule(reverse_key(self.bench.key), FIVE_TUPLE, priority=10,
+                               spi=0x00B0B0, si=7, template=1)
+        self.assertNotEqual(forward.orientation, backward.orientation)
+        placed = table.insert(forward)
+        joined = table.add_reverse(backward)
+        self.assertEqual([item[:2] for item in joined], [item[:2] for item in placed])
+        self.assertEqual(joined[0][2], replace(forward, reverse_spi=0x00B0B0, reverse_template=1,
+                                               reverse_valid=1))
+        for way, entry, rule in joined:
+            self.bench.model.apply_op(0, way, entry,
+                                      m.pack_codewords(rule.pack(), 2, encode=False))
+        self.check(self.bench.key, FORWARD)
+        self.check(reverse_key(self.bench.key), REVERSE)
+
+        # a rule of the same direction, or one for a direction already answered, takes a slot
+        self.assertEqual(table.add_reverse(replace(forward, priority=20))[0][0], 1)
+        table = m.RuleTable(lambda rule: m.buckets(rule.key, unit.secret))
+        table.insert(joined[0][2])
+        self.assertEqual(table.add_reverse(backward)[0][0], 1)
+
+    def test_switch_off_ignores_spare_bits(self):
+        model = m.Classifier()
+        unit = model.slices[0]
+        model.apply_op(0, 3, 0, FIVE_TUPLE)
+        model.apply_op(0, 4, 0, self.bench.model.slices[0].secret)
+        model.apply_op(0, 5, 0, 1)
+        model.apply_op(0, 2, 0, self.bench.model.slices[0].templates[0], raw=True)
+        rule = m.flow_rule(reverse_key(self.bench.key), FIVE_TUPLE, priority=1, spi=0x00F0F0,
+                           si=7, template=0, reverse_spi=0x00B0B0, reverse_template=1,
+                           reverse_valid=1)
+        entry = m.buckets(rule.key, unit.secret)[0]
+        model.apply_op(0, 0, entry, m.pack_codewords(rule.pack(), 2, encode=False))
+        hdr_len, _, data, _ = model.lookup(self.bench.key)
+        offset = 14
+        image = data.to_bytes(80, "big")
+        self.assertEqual((hdr_len, field_bytes(image, offset + 40, 3), image[offset + 43]),
+                         (74, 0x00F0F0, 7))
+        self.assertEqual(model.lookup(reverse_key(self.bench.key))[0], 0)
+
+
 class VectorTest(unittest.TestCase):
+    symmetric = False
+    folder = ROOT / "tests" / "cases" / "vectors"
+
     @classmethod
     def setUpClass(cls):
-        cls.folder = ROOT / "tests" / "cases" / "vectors"
-        cls.files, _ = make_vectors.generate()
+        cls.files, cls.summary = make_vectors.generate(symmetric=cls.symmetric)
 
     def read(self, name):
         return (self.folder / name).read_text()
@@ -362,7 +731,7 @@ class VectorTest(unittest.TestCase):
         self.assertEqual(keys[0], len(keys) - 1)
         self.assertEqual(len(expects), keys[0])
 
-        model = m.Classifier()
+        model = m.Classifier(symmetric=self.symmetric)
         for word in ops[:-1]:
             self.assertEqual(word >> 793, 0)
             stage = word & ((1 << 768) - 1)
@@ -372,6 +741,25 @@ class VectorTest(unittest.TestCase):
             hdr_len, tag, data, _ = model.lookup(key)
             self.assertEqual(hdr_len << 656 | tag << 640 | data, expect)
         self.assertGreater(sum(1 for expect in expects if expect >> 656), 1000)
+
+
+class SymmetricVectorTest(VectorTest):
+    symmetric = True
+    folder = ROOT / "tests" / "cases" / "symmetric"
+
+    def test_reverse_hits(self):
+        self.assertGreater(self.summary["reverse_hits"], 200)
+
+    def test_flow_hash_keys(self):
+        keys = [int(line, 16) for line in self.read("keys.hex").split()[1:]]
+        expects = [int(line, 16) for line in self.read("expect.hex").split()]
+        ports = {}
+        for key, expect in zip(keys, expects):
+            if key & m.KEY_MASK == 0:
+                image = (expect & ((1 << 640) - 1)).to_bytes(80, "big")
+                offset = 18 if expect >> 656 == 78 else 14
+                ports[field_bytes(image, offset + 20, 2)] = expect >> 656
+        self.assertEqual(list(ports), [0xF6B8])
 
 
 if __name__ == "__main__":
