@@ -21,15 +21,17 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $m8_pitch -offset $m8_pair_offset \
   -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.6 -offset 2.8 -extend_to_boundary
-# The stacked vias pass V6, whose cuts need 0.078 um of pitch to keep their spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The stacked vias pass V6, whose cuts need 0.078 um of pitch to keep their spacing. Seven rows of cuts
+# keep their M6 and M7 pads under M6's 0.64 um maximum width and give V7 its enclosure by M7; the full
+# height of the M8 strap broke both rules (M6.W.2, V7.M7.EN.1).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 # Cuts between M8 and M9 at 0.114 um keep the wires legal in the GDS.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices
 # The slice brings VDD and VSS out on M5 straps, joined to the M8 mesh wherever they cross.
 define_pdn_grid -name slices -macro -cells scc_slice -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 
 pdngen
 
