@@ -213,9 +213,19 @@ proc cell_names {} {
 }
 
 # Repair buffers join no fence, so the legalizer moves one that lands inside a fence out of it, up to
-# 80 um from its net. Where a level sets fence_repair_buffers, a new cell that connects to the cells
-# of one fence only joins that fence. The slice leaves it off: its fenced channels, crowded by their
-# macro pins, then took the buffers and routed worse (run record Slice at the frozen outline).
+# 80 um from its net. Where a level sets fence_repair_buffers, a new cell that stands inside a fence
+# and connects to the cells of that fence only joins it. A cell that only connects to a fence is left
+# where it stands: a rebuilt gate joined the fence of its inputs 120 um from its loads, twice on one
+# path. The slice leaves it off: its fenced channels, crowded by their macro pins, then took the
+# buffers and routed worse (run record Slice at the frozen outline).
+proc inside_group {inst group} {
+  lassign [$inst getLocation] x y
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
 proc fence_new_cells {before} {
   if {![info exists ::fence_repair_buffers] || !$::fence_repair_buffers} return
   foreach inst [[block] getInsts] {
@@ -230,7 +240,9 @@ proc fence_new_cells {before} {
       }
     }
     set groups [lsort -unique $groups]
-    if {[llength $groups] == 1} { [[block] findGroup [lindex $groups 0]] addInst $inst }
+    if {[llength $groups] != 1} continue
+    set group [[block] findGroup [lindex $groups 0]]
+    if {[inside_group $inst $group]} { $group addInst $inst }
   }
 }
 
