@@ -5,7 +5,7 @@ include tools/checks.mk
 # placed slice are counted as failed, not run, when its placement failed.
 CI_STEPS := model-tests signoff-scc signoff-scc_slice place-slice equiv-slice \
   early-scc_slice early-scc floorplan-slice utilization-slice vt-share-slice flat-bad-case \
-  bench-bad-case power-sources-bad-case
+  bench-bad-case power-sources-bad-case clock-latency-bad-case
 CI_AFTER_PLACE := equiv-slice early-scc_slice floorplan-slice utilization-slice vt-share-slice
 CI_LOGS := build/ci
 CI_JOBS ?= 4
