@@ -70,7 +70,7 @@
       "+test=reset_apb",
       "+test=reset_min",
       "+test=apb_errors",
-      "+test=tables",
+      "+test=tables +unit=1",
       "+test=counters"
     ]
   },

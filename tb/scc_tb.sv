@@ -76,9 +76,9 @@ module scc_tb;
   );
 
   // A slice of its own, driven at its pins, takes the command sequences that the top never sends
-  // (template words out of order, apart or of two templates). Its clock runs only while a test
-  // drives it, to keep the other runs short, and rst_n holds it in reset with the core through a
-  // register as in the top.
+  // (template words out of order, apart or of two templates) and a cycle of test mode. Its clock
+  // runs only while a test drives it, to keep the other runs short, and rst_n holds it in reset
+  // with the core through a register as in the top.
   logic unit_clock_on = 1'b0;
   logic unit_clk = 1'b0;
   logic unit_reset_n = 1'b1;
@@ -88,6 +88,7 @@ module scc_tb;
   logic [2:0] unit_cmd_target = '0;
   logic [7:0] unit_cmd_addr = '0;
   logic [255:0] unit_cmd_data = '0;
+  logic unit_test_mode = 1'b0;
   logic unit_cand_valid;
   logic unit_cand_hit;
   logic [7:0] unit_cand_priority;
@@ -108,6 +109,28 @@ module scc_tb;
 
   always @(posedge clk) begin
     unit_rst_n <= rst_n & unit_reset_n;
+  end
+
+  // The test tasks set unit_command and this process copies it to the pins, after the tasks' own
+  // drive time. The simulator does not order logic whose only inputs are written from class tasks
+  // once the slice is the only instance of its module (the top's mutant draw): the command clock
+  // gate's enable was then computed at start-up alone, and the slice took no command.
+  typedef struct packed {
+    logic valid;
+    logic write;
+    logic [2:0] target;
+    logic [7:0] addr;
+    logic [255:0] data;
+    logic test_mode;
+  } unit_command_t;
+
+  localparam real UNIT_DRIVE_NS = 0.2;
+
+  unit_command_t unit_command = '0;
+
+  always @(posedge clk) begin
+    #(UNIT_DRIVE_NS);
+    {unit_cmd_valid, unit_cmd_write, unit_cmd_target, unit_cmd_addr, unit_cmd_data, unit_test_mode} = unit_command;
   end
 
   scc_slice unit (
@@ -131,7 +154,7 @@ module scc_tb;
     .evt_table        (unit_evt_table),
     .evt_addr         (unit_evt_addr),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (unit_test_mode),
     .scan_in          ('0),
     .scan_out         (unit_scan_out)
   );
@@ -2258,15 +2281,15 @@ module scc_tb;
     endtask
 
     task automatic unit_send(bit lookup, int target, int address, bit [255:0] data);
-      unit_cmd_valid = lookup;
-      unit_cmd_write = !lookup;
-      unit_cmd_target = 3'(target);
-      unit_cmd_addr = 8'(address);
-      unit_cmd_data = data;
+      unit_command.valid = lookup;
+      unit_command.write = !lookup;
+      unit_command.target = 3'(target);
+      unit_command.addr = 8'(address);
+      unit_command.data = data;
       unit_idle(1);
-      unit_cmd_valid = 1'b0;
-      unit_cmd_write = 1'b0;
-      unit_cmd_data = {8{$urandom()}};
+      unit_command.valid = 1'b0;
+      unit_command.write = 1'b0;
+      unit_command.data = {8{$urandom()}};
     endtask
 
     // word 3 carries the data of word 0
@@ -2428,7 +2451,35 @@ module scc_tb;
       unit_idle(6);
       unit_expect(keys[0], rules[0], images[0], $sformatf("template %0d written back", t));
       unit_expect(keys[1], rules[1], change, $sformatf("template %0d written right after it", u));
+      unit_open_gates(t, images[0]);
       unit_clock_on = 1'b0;
+    endtask
+
+    // One cycle of test_mode with no command in flight opens every clock gate of the slice once.
+    // The mask then takes the data of the command register, and the secret takes register 4, which
+    // both still hold the last command: here a lone template word 0, which writes nothing and is
+    // not masked. A lookup under that mask and secret must hit the rule written for it.
+    task automatic unit_open_gates(int index, template_t image);
+      bit [255:0] word;
+      key_t key;
+      bit [15:0] hash;
+      rule_t rule;
+      for (int k = 0; k < 8; k++) word[32*k+:32] = $urandom();
+      unit_send(0, TARGET_TEMPLATE, {2'd0, 6'(index)}, word);
+      unit_idle(3);
+      unit_command.test_mode = 1'b1;
+      unit_idle(1);
+      unit_command.test_mode = 1'b0;
+      unit_idle(2);
+
+      // rule for a key under the loaded mask and secret
+      key = random_key();
+      hash = toeplitz(key & word[159:0], hash_columns(word[174:0]));
+      rule = make_rule(key & word[159:0], 8'($urandom()), 24'($urandom()), 8'($urandom()), 6'(index));
+      unit_send(0, TARGET_WAY0, hash[15:8], 256'(rule_stage(rule)));
+      unit_send(0, TARGET_WAY1, hash[7:0], 256'(rule_stage('0)));
+      unit_idle(6);
+      unit_expect(key, rule, image, "after one cycle of test mode");
     endtask
 
     task automatic test_tables();
@@ -2495,9 +2546,7 @@ module scc_tb;
       wait_cycles(200);
       check_counters("end of tables");
 
-      // Template word sequences at the pins of a slice of its own, in the slice's runs only (+unit=1):
-      // with the top's mutant draw and no mutant on, that slice missed its first lookup, for a
-      // reason not yet found, while it passes on the RTL and in the slice's draw.
+      // template word sequences and test mode at the pins of a slice of its own
       if ($test$plusargs("unit=1")) unit_template_words();
     endtask
 
