@@ -113,7 +113,8 @@ and have not been run.
        hold buffers a slice. A synthesis count alone understates the placed
        count.
      - medium
-     - SRAM clock pins on the register tree, channel room for the buffers,
+     - SRAM clock pins on a branch of the register tree that leads the
+       registers, channel room for the buffers,
        and N set from the first synthesis count and the growth at the first
        slice placement (Specification, Sizing).
      - sizing record in the run records, with both counts

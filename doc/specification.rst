@@ -331,13 +331,21 @@ rule of the interface.
 Clock tree and power
 --------------------
 
-The core clock enters at the west edge of the spine and runs east on a
-balanced trunk along the spine. A tap under each column feeds the top's
-registers there and the clock pins of the column's two slices. The slice's
-insertion delay is read from its timing view and matched by the top's tree.
-The SRAM clock pins are on the register tree rather than on a separate
-tree. This keeps the skew small between the macros and the registers that
-drive their 1,364 inputs in a slice, which limits hold buffering.
+The core clock enters at the west edge of the spine. The top's tree is
+balanced from a point near the middle of the spine, and each column's tap
+feeds the top's registers there and the clock pins of the column's two
+slices. The slice's insertion delay is read from its timing view and matched
+by the top's tree, so every ps of the slice's own insertion delay adds one
+to the top's.
+
+In the slice, the SRAM clock pins hang on a branch of the register tree of
+their own, one buffer at the ``clk`` port driving a buffer beside each macro,
+rather than on a separate tree. The macros then see the edge about 100 ps
+ahead of the registers that drive their 1,364 inputs, which limits hold
+buffering and gives the read paths more time. Hung on the second level of
+the register tree instead, the nine long wires to the macros loaded the net
+that feeds every register and added about 35 ps to the slice's insertion
+delay (run record Clock insertion delay and skew).
 
 The static IR-drop limit of 3% per rail is shared as 2.5% at the top and 0.5%
 in the slice, measured from the slice's M5 supply pins. The top is fed from

@@ -9,7 +9,7 @@ set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_l
 
 # sram clock pins
 # The tree builder would give the macros a tree of their own, balanced apart from the registers.
-# Their clock pins are taken off the net here and hung on the register tree once it stands.
+# Their clock pins are taken off the net here and hung on a branch of their own once it stands.
 set sram_clock_pins {}
 foreach inst [macro_instances] {
   set iterm [$inst findITerm $macro_clock_pin]
@@ -21,16 +21,17 @@ foreach inst [macro_instances] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-# sram clock pins on the register tree
-# Each macro gets a buffer at its clock pin, driven from the nearest net ahead of the clock gates that
-# leads the registers by the set margin, each further ps of lead counted as one um. The early macro
-# clock saves hold buffers on the macro inputs and gives the read paths, the tight ones, more time.
+# sram clock pins on a branch of their own
+# The macro clock buffers hang on one buffer at the clk port, not on a net of the register tree. Hung on
+# the second level of that tree, their nine long wires loaded the net that feeds every register and
+# put about 35 ps on the registers' insertion delay, which the top then matched. The branch still
+# reaches the macros about 100 ps ahead of the registers, which saves hold buffers on the macro inputs
+# and gives the read paths, the tight ones, more time.
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set tree_nets {}
 set leaf_arrivals {}
 set nets [list [[[block] findBTerm clk] getNet]]
 while {[llength $nets]} {
@@ -49,14 +50,12 @@ while {[llength $nets]} {
     }
     if {$driver eq "NULL"} continue
     set arrival [get_property [get_pins [$driver getName /]] arrival_max_rise]
-    lappend tree_nets [list $net $driver $arrival]
     if {$leaf} { lappend leaf_arrivals $arrival }
   }
   set nets $next
 }
 if {![llength $leaf_arrivals]} { fail "the clock tree has no register leaves" }
 set register_arrival [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
-set latest [expr {$register_arrival - $sram_clock_lead}]
 
 # Each macro clock buffer draws about 23 uW and sits at the row ends beside the macros, where the thin
 # M1 and M2 rails reach the next strap only after several um. It is put under the nearest strap pair
@@ -83,26 +82,25 @@ proc strap_beside {x} {
   return [expr {int($best * [[block] getDbUnitsPerMicron])}]
 }
 
-set hang_text [list [format "register leaves at %.1f ps, macro buffers hung on nets up to %.1f ps" $register_arrival $latest]]
+set port_net [[[block] findBTerm clk] getNet]
+lassign [[[block] findInst clkbuf_0_clk] getLocation] root_x root_y
+set branch [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_root]
+set branch_net [odb::dbNet_create [block] clk_sram_root]
+$branch_net setSigType CLOCK
+[$branch findITerm A] connect $port_net
+[$branch findITerm Y] connect $branch_net
+$branch setLocation $root_x [expr {$root_y + 2 * int($row_height * [[block] getDbUnitsPerMicron])}]
+$branch setPlacementStatus PLACED
+
+set hang_text [list [format "register leaves at %.1f ps before the macro branch" $register_arrival]]
 set index 0
 foreach iterm $sram_clock_pins {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set nearest {}
-  set cost inf
-  foreach entry $tree_nets {
-    lassign $entry net driver arrival
-    if {$arrival > $latest} continue
-    lassign [[$driver getInst] getLocation] x y
-    set gap [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set entry_cost [expr {$gap + $latest - $arrival}]
-    if {$entry_cost < $cost} { set nearest $entry; set cost $entry_cost; set distance $gap }
-  }
-  lassign $nearest net driver arrival
   set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_clock_buffer] "clkbuf_sram_$index"]
   set buffer_net [odb::dbNet_create [block] "clk_sram_$index"]
   $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $branch_net
   [$buffer findITerm Y] connect $buffer_net
   $iterm connect $buffer_net
   $buffer setLocation [expr {[strap_beside $pin_x] - [[$buffer getMaster] getWidth] / 2}] [expr {int($pin_y)}]
@@ -110,7 +108,7 @@ foreach iterm $sram_clock_pins {
   foreach way {0 1} {
     if {[string match "g_way*${way}*" [$inst getName]]} { [[block] findGroup "way${way}_logic"] addInst $buffer }
   }
-  lappend hang_text [format "%-36s from %-24s %6.1f ps %6.1f um" [$inst getName] [[$driver getInst] getName] $arrival $distance]
+  lappend hang_text [format "%-36s buffer at %.1f %.1f um" [$inst getName] [microns [expr {[strap_beside $pin_x]}]] [microns $pin_y]]
   incr index
 }
 global_connect

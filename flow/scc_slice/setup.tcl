@@ -94,7 +94,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set sram_clock_lead 120
 set hold_buffer_percent 60
 
 # timing repair, in ps
