@@ -259,3 +259,43 @@ views and is an estimate.
      - n/a
      - n/a
      - flat-timing
+   * - slice run 17, SRAM clock branch
+     - slice
+     - final, extracted
+     - +95.6
+     - 0.0
+     - +7.6
+     - 0
+     - 0 router
+     - 27,729 cells
+     - clock-latency
+   * - top build A, via arrays and repair fences
+     - top
+     - final, extracted
+     - +5.3
+     - 0.0
+     - +7.4
+     - 0
+     - 0 router
+     - not read
+     - top-closure
+   * - top build D, slice run 17
+     - top
+     - final, extracted
+     - +4.4
+     - 0.0
+     - +5.9
+     - 0
+     - 0 router
+     - not read
+     - top-closure
+   * - slice DRC, current flow
+     - slice
+     - sign-off drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 88 M4.S.2 (tool row)
+     - n/a
+     - slice-pin-access
