@@ -396,7 +396,8 @@ and have not been run.
      - low
      - It is given once, with the requirement's estimate beside the plan's
        own of about 1,000 a slice and 360 at the top (Specification, Size).
-     - first synthesis of the drop (not yet run)
+     - first synthesis of the drop: 754 more cells a slice and 309 at the
+       top (commit of the drop's RTL patch)
    * - R4-16
      - The rule for a slice "whose mask covers a pair" also takes in a mask
        on the source address alone. Every rule there has orientation 1 and

@@ -721,12 +721,15 @@ Size
    * - Level
      - Requirement's estimate (cells)
      - This plan's estimate (cells)
+     - First synthesis (cells)
    * - slice
      - about 1,700 (8%)
      - about 1,000
+     - 754 (19,985 to 20,739)
    * - top
      - about 300
      - about 360
+     - 309 (22,828 to 23,137)
 
 The plan's slice figure counts about 380 cells for the comparator, about 290
 multiplexers for the exchange in the hash copy and the two way copies, about
@@ -734,7 +737,8 @@ multiplexers for the exchange in the hash copy and the two way copies, about
 and their correction in both ways, and about 90 for the direction select,
 the reverse valid term and the added flags. The top's figure counts the
 96-bit pair register, its multiplexers, the comparator and the 14-bit
-partial register. The first synthesis of the drop replaces both estimates.
+partial register. Placement adds repair and hold buffers to both, as it does
+in the base.
 
 Build of the final drop
 -----------------------
