@@ -109,10 +109,11 @@ ci-utilization-slice: $(SLICE)/place.odb
 
 # the flat timing script on its bad case; the real run needs both levels routed, so it is part of
 # make signoff
-.PHONY: ci-flat-bad-case ci-bench-bad-case ci-power-sources-bad-case
+.PHONY: ci-flat-bad-case ci-bench-bad-case ci-power-sources-bad-case ci-clock-latency-bad-case
 ci-flat-bad-case: flat-timing-bad-case
 ci-bench-bad-case: bench-bad-case
 ci-power-sources-bad-case: power-sources-bad-case
+ci-clock-latency-bad-case: clock-latency-bad-case
 
 ci-vt-share-slice: $(SLICE)/place.odb
 	@mkdir -p $(CI_LOGS)
