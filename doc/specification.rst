@@ -404,13 +404,47 @@ of the cells at each level, counted by a script of the project.
 Sizing
 ------
 
-The estimates are 21,000 cells a slice and 15,000 for the logic of the top,
-which at N = 8 gives 183,000 placed cells. N is chosen from the cell count of
-the first synthesis together with the growth measured at the first placement
-of a slice. The growth comes mostly from hold buffers at the 1,364 macro
-inputs, where the typical-view models need about 50 ps of hold at every
-corner (an estimate), and can reach several thousand cells a slice. Both
-counts and the choice of N are recorded in the run records.
+The plan's estimates were 21,000 cells a slice and 15,000 for the logic of
+the top, 183,000 placed cells at N = 8. The layouts of the current flow hold
+27,729 logic cells a slice and 62,321 at the top, so the planned size is
+corrected to about 284,000 placed cells (8 x 27,729 + 62,321 = 284,153). N
+stays at 8, because the requirements name eight slices, eight candidates and
+72 macros, so the estimate is corrected and not the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Slice
+     - Top
+   * - synthesis, scan flops included
+     - 19,907
+     - 22,553
+   * - port buffers
+     - 990
+     - 1,073
+   * - slew, capacitance and length repair
+     - 62
+     - 16,968
+   * - other repair buffers and rebuilt logic
+     - 873
+     - 10,891
+   * - hold buffers
+     - 5,565
+     - 10,022
+   * - clock tree
+     - 332
+     - 814
+   * - logic cells
+     - 27,729
+     - 62,321
+
+The slice's hold buffers stand mostly at its 1,364 macro inputs, where the
+typical-view models need about 50 ps of hold at every corner (an estimate).
+The top's repair buffers stand mostly on the merge tree and on the broadcast
+of the key and commands to the slices, which span the spine. Taps and fill
+are not counted. The counts come from ``make cell-origin`` (run record
+Sizing and the number of slices).
 
 RTL freeze
 ----------

@@ -52,18 +52,27 @@ shows the step that adds them. Taps, end caps, fill and decaps are not
 counted: 2,857 taps and end caps and 260,653 fill cells in the slice, 8,746
 and 3,351,193 at the top.
 
-===================================  ======  ======
-Origin                               slice   top
-===================================  ======  ======
-synthesis, scan flops included       19,910  22,205
-port buffers                         990     1,072
-slew, capacitance and length repair  98      18,913
-rebuffering                          854     10,995
-logic rebuilt by timing repair       0       656
-hold buffers                         7,002   7,621
-clock tree                           331     783
-logic cells                          29,185  62,245
-===================================  ======  ======
+The right-hand pair of columns is the current flow (slice run 17 with the
+SRAM clock branch, and top build D of run record Top closure, which
+``make signoff`` reproduces), read the same way.
+
+===================================  ======  ======  ======  ======
+Origin                               slice   top     slice   top
+                                     run 16  run 6   run 17  D
+===================================  ======  ======  ======  ======
+synthesis, scan flops included       19,910  22,205  19,907  22,553
+port buffers                         990     1,072   990     1,073
+slew, capacitance and length repair  98      18,913  62      16,968
+rebuffering                          854     10,995  873     10,596
+logic rebuilt by timing repair       0       656     0       295
+hold buffers                         7,002   7,621   5,565   10,022
+clock tree                           331     783     332     814
+logic cells                          29,185  62,245  27,729  62,321
+===================================  ======  ======  ======  ======
+
+At N = 8 the current flow places 8 x 27,729 + 62,321 = 284,153 logic
+cells, 55% over the estimate of 183,000. The specification's planned size
+is corrected to it (Specification, Sizing).
 
 The layout steps name their cells ``input`` and ``output`` (port buffers),
 ``load_slew``, ``max_cap``, ``max_length`` and ``wire`` (slew, capacitance
