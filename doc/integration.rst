@@ -53,6 +53,29 @@ packet editor to it, so that their registers and the block's port registers
 see the same edge. The port registers are held within 30 ps of the mean
 arrival (see Interface, Port timing).
 
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and sinks
+     - SS, min / mean / max (ps)
+     - FF, min / mean / max (ps)
+   * - ``clk``, the top's registers
+     - 690.6 / 705.6 / 733.7
+     - 437.8 / 448.4 / 465.4
+   * - ``clk``, the slices' registers (slice pin and the slice's own tree)
+     - 706.5 / 717.8 / 733.0
+     - 454.5 / 461.2 / 470.7
+   * - ``apb_pclk``, registers
+     - 202.0 / 218.4 / 227.5
+     - 120.0 / 128.9 / 139.2
+
+The figures are those of the base revision's layout that ``make signoff``
+builds, measured by ``make clock-latency`` on its extracted parasitics
+(run record Clock insertion delay and skew). The chip must expect the
+registers of the block to see the ``clk`` edge about 706 ps after the pin at
+SS and 448 ps after it at FF. They change with any rebuild, and each
+revision's timing views state its own.
+
 Resets
 ------
 
