@@ -142,16 +142,42 @@ the registers against the slices through it. That study stage stopped at
 the supply check, since the study left the buffer's supply pins
 unconnected, so its mean was not read.
 
-The slice's tree script change is a change of the clock plan, whose
-specification places the SRAM clock pins on the register tree. The
-specification also describes the top's trunk as running east along the
-spine with a tap under each column, where the built tree balances the taps
-from a point near the middle.
+The slice's tree script change is a change of the clock plan, and the
+specification now places the SRAM clock pins on a branch of their own off
+the register tree (Specification, Clock tree and power). It also describes
+the top's tree as it is built, balanced from a point near the middle of the
+spine.
+
+Current flow
+------------
+
+The branch was committed, and the top was built anew on it with the via
+arrays of run record Top closure (build D, which ``make signoff``
+reproduces). ``make clock-latency`` on that layout:
+
+=======================================  ========================  ========================
+Sinks                                    SS, ps (min, mean, max)   FF, ps (min, mean, max)
+=======================================  ========================  ========================
+slice, registers                         267.6, 279.6, 295.0       157.3, 165.5, 177.2
+top, ``clk`` registers                   690.6, 705.6, 733.7       437.8, 448.4, 465.4
+top, slice ``clk`` pins                  431.6, 442.8, 458.1       286.2, 292.8, 302.0
+top, slice registers (pin plus view)     706.5, 717.8, 733.0       454.5, 461.2, 470.7
+top, ``apb_pclk`` registers              202.0, 218.4, 227.5       120.0, 128.9, 139.2
+=======================================  ========================  ========================
+
+The slice's own insertion delay fell by 37.6 ps, but the top's mean rose by
+31.5 ps against top run 6. On this placement the branch to each slice pin
+holds 7.6 buffers of fanout one (212.6 ps at SS), and each top register
+11.1 (293.4 ps): the tree builder padded the slices' pins as well as the
+top's registers, to a depth that neither needs. Without that padding the
+slices' pins would see the edge near 230 ps and the top's registers would
+need about 507 ps. Why the builder chose the deeper balance point was not
+found, and the top's insertion delay stays open.
 
 Not run
 -------
 
-The top was not rebuilt through routing with the new slice views, so its
-figures for the macro branch rest on placement estimates. No sign-off check
-ran on the study slice. The template macros' later clock under the branch
+The top's studies of the tree options rest on placement estimates at the
+clock tree stage; the top with the macro branch was routed once (build D),
+and its sign-off checks are those of ``make signoff``. The template macros' later clock under the branch
 was not tried with a second buffer level at the macro row.
