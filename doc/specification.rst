@@ -782,11 +782,15 @@ it was frozen. Its RTL, testbench and flow scripts are not edited for the
 drop, and make rebuilds the base database, views and GDS from the checkout
 as before.
 
-The drop's changes to the RTL and the testbench are one patch in eco/,
-applied with ``patch -p1`` from the repository root. Make copies the
-repository's files into the drop's own build folder, applies the patch to
-the copy and builds both levels from it, with the base's flow scripts and
-constraints. The drop has its own make targets for the slice and the top,
+The drop's changes are patches in eco/ (the RTL, the testbench, and the
+top's pins), applied in name order with ``patch -p1`` from the repository
+root. Make copies the repository's files into the drop's own build folder,
+applies the patches to the copy and builds both levels from it, with the
+base's flow scripts and constraints. The slice places its pins one by one
+from its ports, so they stay where the base has them. The top's pin placer
+follows the netlist and moved 846 of the drop's 1,112 signal pins, so the
+drop's top floorplan copies every signal pin shape of the base's floorplan
+instead (``BASE_PINS_DEF``). The drop has its own make targets for the slice and the top,
 from synthesis to GDS and the hand-off views, and make signoff builds and
 signs off both revisions.
 

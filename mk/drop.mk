@@ -26,7 +26,7 @@ $(DROP)/src.copied: $(DROP)/src.sum
 	touch $@
 
 # stages of the base's own make, run in the copy
-DROP_MAKE = $(MAKE) -C $(DROP_SRC) BUILD=$(DROP)
+DROP_MAKE = $(MAKE) -C $(DROP_SRC) BUILD=$(DROP) BASE_PINS_DEF=$(abspath $(BUILD))/scc/floorplan.def
 DROP_STAGES := synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice \
   synth-top floorplan-top place-top cts-top route-top gds-top equiv-slice handoff
 
