@@ -1,83 +1,94 @@
 Make signoff from a clean checkout
 ==================================
 
-``make signoff`` on a fresh clone of commit 8d70320, with ``build/`` linked
-to an empty folder, four layout threads and ``signoff run -j 4``. It built
-the slice (gds-slice 499 s, views 7 s) and the top (gds-top 2,335 s), ran the
-whole sign-off of the slice (1,271 s) and of the top (6,497 s, of which
-about 73 minutes were the top's DRC on all 632 windows), then the own
-checks. The whole command took 181 minutes. The layouts equal the slice's
-run 15 and the flow of the top's run 5, with the bump feed points read by
-the top's IR check for the first time.
+``make signoff SIGNOFF_JOBS=6`` on a fresh clone of commit f7b94ff, with
+``build/`` linked to an empty folder and four layout threads. It built the
+slice (gds-slice 293 s, views 6 s) and the top (gds-top 1,141 s), whose
+layouts equal the study builds of the run record Top closure (slice run 17,
+top build D; the slice's final DEF is the same file). The slice's whole
+sign-off run took 885 s.
+
+The top's whole sign-off run was ended by the machine after 4,564 s, when
+the sign-off process held 27.6 GB and the machine ran out of memory beside
+other work. Its checks that had ended by then stand below. The own checks
+that followed it then failed for a full disk (0 s each, the study builds had
+filled it); the disk was cleared and they were run again from the same
+clone, in the same order. The checks of the top that had not run (drc, lvs,
+ir, clocks, routing, antenna, sdc, constrained, exceptions, levels, goals)
+were run in one ``signoff run signoff/scc.toml --only ...`` on the same
+build. This is therefore not one whole run of make signoff, and its run
+table holds the slice's figures only.
 
 Slice
 -----
 
-``SIGNOFF OPEN scc_slice``: 25 checks passed, among them slack (36 of 36,
-setup +73.4 ps, hold +7.9 ps), ir (0.22%), lvs, gatesim (24 of 24), mutants,
-coverage, equiv and crossings. Open, as listed in signoff/pending at that
-commit::
+``SIGNOFF FAIL scc_slice``: 26 checks passed, among them slack (setup
++97.9 ps, hold +6.9 ps), electrical, ir, lvs, gatesim (24 of 24), mutants,
+coverage, equiv, rtl and power (69.1 mW). The goal on the die area is open
+as listed, and DRC fails::
 
-  fail slew/func/SS: 1 pins over; worst hold9756/A 0.3644 ns (at most 0.32)
-  fail rule/M4.S.2: 88 of 'Min. horizontal spacing between M4 : 40nm' ...; stock blocks have none
+  fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction
+  perpendicular to the M1 length' at (142.89, 31.45) in scc_slice, (101.31, 19.57) in scc_slice
+  fail rule/M4.S.2: 88 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+  fail die_area_um2: 23543 (at most 17500) [open: ...]
 
-The slew miss is mended in the slice's run 16 (run record Slice at the
-frozen outline). The M4.S.2 row is a tool row; ``--only drc`` with the
-command's version 1.6d gave the same 88 markers.
+The two V0.M1.AUX.3 markers are new in this layout. Each lies under an M1
+piece 36 nm long that the router drew between two VIA12 cuts over the A pin
+of an OR2x2 cell (nets ``_03870_`` and ``_03939_``); the slice routes signals
+on M1 for want of vertical tracks in its channels. They were not in the
+pending list when the run was made and are listed since, with the cause;
+the fix (keeping the router's M1 pieces off cell pins, then an ECO on the
+routed slice) is not yet made. The M4.S.2 markers stand as a tool row (run
+record Slice pin access at the fakeram pins).
 
 Top
 ---
 
-``SIGNOFF FAIL scc``: 25 checks passed, among them electrical, lvs,
-routing, clocks, gatesim (24 of 24), mutants, coverage, equiv, crossings,
-power (570 mW) and grid. Open or failed::
+Checks that ended before the run was stopped, all passed: lock, size,
+structure, design, equiv, bench (16 of 16), coverage, rtl, gatesim (24 of
+24), mutants, power, grid, placement, parasitics, electrical (13 of 13),
+corners, slack (36 of 36) and crossings (7 of 7). From the slack check's
+reports:
 
-  fail setup/func/SS: -0.051554 ns, u_merge_pair0.win_payload[16]$_DFF_P_/QN to final_payload[16]$_DFF_P_/D; 63 of 19893 endpoints miss
-  fail hold/func/FF: -0.002744 ns, u_delay.length_stage[12][15]$_DFF_P_/QN to u_merge_col2.win_payload[488]$_DFF_P_/SI
-  fail setup/shift/SS: -0.005449 ns, rst_n to u_core_reset_apb_sync.first$_DFF_P_/D
-  fail drop/VDD: 4.6856 % (at most 2.5), 32.8 mV at g_slice6.u_slice6 (692.556, 331.02)
-  fail drop/VSS: 5.3491 % (at most 2.5), 37.4 mV at u_slice3 (293.196, 62.645)
-  fail rule/M4.S.2: 348 of 'Min. horizontal spacing between M4 : 40nm' at (630.99, 315.72) in scc ...
-  fail rule/M6.W.2: 2148 of 'Max. vertical width of M6 : 640nm' at (200.29, 198.80) in scc ...
-  fail rule/V7.M7.EN.1: 348 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (394.50, 226.02) in scc ...
-  levels: the slice's report says OPEN
+==========  ======  =========  ========
+mode        corner  setup      hold
+==========  ======  =========  ========
+func        SS      +4.0 ps    +19.0 ps
+func        FF      +132.6 ps  +5.7 ps
+shift       SS      +49.1 ps   +19.0 ps
+shift       FF      +366.4 ps  +5.7 ps
+==========  ======  =========  ========
 
-Slack and IR are mended in the current flow (run record Top ECO stage and
-the grid over the slices). Every M4.S.2 marker of the top lies inside a
-slice row, at the same fakeram pins as in the slice. The M6.W.2 and
-V7.M7.EN.1 markers are new: they lie at the stacked vias from the M5 straps
-to the 1.6 um M8 straps, in the spine and over the slices, whose M6 pads
-take the full height of the M8 strap against a maximum of 0.64 um. They
-stand in signoff/pending and need via arrays no taller than that.
+The worst setup path is a key input (``key_data`` to ``u_key.key``) at SS,
+the narrow window of run record Top closure.
+
+The checks run after the stop: see the table at the end of this record.
 
 Own checks
 ----------
 
-========================  ======  ==================================================
-step                      result  cause
-========================  ======  ==================================================
-flat-timing               FAIL    setup -54.0 ps and hold -10.3 ps, as on run 5
-flat-timing-case          FAIL    make signoff ran the bad case's raw session, which
-                                  must fail, in place of the target that expects it
-outline-utilization-      FAIL    26.6% against 50%, listed in signoff/pending
-slice
-final-floorplan-top       FAIL    the check looked for rows a keepout deep where the
-                                  top keeps them 4.32 um back, and joined the
-                                  channels of both slice rows across the spine
-xprop-bad-cases           FAIL    the patch tool refused to write its output through
-                                  the linked build folder
-final-utilization, vt     PASS
-share (both levels),
-final-floorplan-slice,
-scan flush (both levels
-and bad case), xprop
-(four runs)
-========================  ======  ==================================================
+==========================  ======  ================================================
+step                        result  note
+==========================  ======  ================================================
+flat-timing                 PASS    func: setup +7.0 ps (SS), hold +5.9 ps (FF);
+                                    shift: +59.3 ps, +5.9 ps
+flat-timing-bad-case        PASS
+outline-utilization-slice   FAIL    26.59% against 49 to 51%, listed in the pending
+                                    list
+final utilization, Vt       PASS
+share and floorplan, both
+levels
+scan flush, both levels     PASS    (top run again after the disk was cleared)
+and the bad case
+four-state runs, bad cases  PASS    run again after the disk was cleared
+bench-bad-case, bump feed   PASS    run again after the disk was cleared
+points, clock latency and
+its bad case, cell origin
+==========================  ======  ================================================
 
-The three faults of the project's own rules are mended since (the bad case
-target, the floorplan check, and patch output through a pipe). Run again on
-their own: the flat timing bad case fails as expected, the floorplan check
-passes on this run's top and on top run 6, and both four-state bad cases
-fail as expected. The
-current flow's flat timing passes (run record Flat timing across the
-hierarchy).
+Checks of the top run after the stop
+------------------------------------
+
+The top's DRC on all 632 windows, LVS, IR and the clock checks were still
+running when this record was written; their verdicts follow below once
+read.
