@@ -5,7 +5,7 @@ include tools/checks.mk
 # placed slice are counted as failed, not run, when its placement failed.
 CI_STEPS := model-tests signoff-scc signoff-scc_slice place-slice equiv-slice \
   early-scc_slice early-scc floorplan-slice utilization-slice vt-share-slice flat-bad-case \
-  bench-bad-case power-sources-bad-case clock-latency-bad-case macro-places-bad-case
+  bench-bad-case power-sources-bad-case clock-latency-bad-case macro-places-bad-case drop-bench-bad-case
 CI_AFTER_PLACE := equiv-slice early-scc_slice floorplan-slice utilization-slice vt-share-slice
 CI_LOGS := build/ci
 CI_JOBS ?= 4
@@ -109,12 +109,13 @@ ci-utilization-slice: $(SLICE)/place.odb
 
 # the flat timing script on its bad case; the real run needs both levels routed, so it is part of
 # make signoff
-.PHONY: ci-flat-bad-case ci-bench-bad-case ci-power-sources-bad-case ci-clock-latency-bad-case ci-macro-places-bad-case
+.PHONY: ci-flat-bad-case ci-bench-bad-case ci-power-sources-bad-case ci-clock-latency-bad-case ci-macro-places-bad-case ci-drop-bench-bad-case
 ci-flat-bad-case: flat-timing-bad-case
 ci-bench-bad-case: bench-bad-case
 ci-power-sources-bad-case: power-sources-bad-case
 ci-clock-latency-bad-case: clock-latency-bad-case
 ci-macro-places-bad-case: macro-places-bad-case
+ci-drop-bench-bad-case: drop-bench-bad-case
 
 ci-vt-share-slice: $(SLICE)/place.odb
 	@mkdir -p $(CI_LOGS)
