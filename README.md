@@ -28,11 +28,11 @@ drop has not yet had a `make signoff`.
 
 | Target | Limit | Base revision (f7b94ff) | Final drop (study builds) |
 |---|---|---|---|
-| throughput | 1000 lookups per kilocycle less writes | 1000 | bench runs in progress |
-| latency, key accepted to header | at most 17 cycles | 14 | 14 by plan, not yet measured |
-| testbench | pass | 16 of 16 (top), 15 of 15 (slice), gatesim 24 of 24 at both levels | drop bench in progress |
-| coverage, lines and branches | 90% | pass, both levels | not run |
-| mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20, top pass (two survivors listed) | not run |
+| throughput | 1000 lookups per kilocycle less writes | 1000 | 1000 |
+| latency, key accepted to header | at most 17 cycles | 14 | 14 |
+| testbench | pass | 16 of 16 (top), 15 of 15 (slice), gatesim 24 of 24 at both levels | 12 of 12 runs at both levels; gatesim not run |
+| coverage, lines and branches | 90% | pass, both levels | 100% lines, 99.5% branches (top); 100% (slice) |
+| mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20, top pass (two survivors listed) | slice 30 of 30 and 20 of 20, top 30 of 30 and 18 of 20 |
 | slice setup (SS) / hold (FF) | at least 0 | +97.9 ps / +6.9 ps | +60.5 ps / +7.1 ps |
 | top setup (SS) / hold (FF), both modes | at least 0 | +4.0 ps / +5.7 ps | +3.8 ps / +4.0 ps |
 | flat timing, both modes and corners | no negative slack | setup +7.0 ps, hold +5.9 ps | setup +24.4 ps, hold +6.4 ps (before the pin copy) |
@@ -88,9 +88,9 @@ Open, each with its figure in `signoff/pending` or in the run records:
 - two surviving top mutants that no test within the specification can see
   (run record Bench: the unit slice in the top's draw);
 - the final drop: specified, reviewed, modelled, RTL as a patch, both levels
-  built with frozen pins and macro places passing, but its bench, hand-off
-  views and a `make signoff` of both revisions are not yet done; release
-  1.0 is not made.
+  built with frozen pins and macro places passing, its bench passing with
+  coverage and mutants, but its hand-off views and a `make signoff` of both
+  revisions are not yet done; release 1.0 is not made.
 
 Each open item of the sign-off command stands with its figure in
 `signoff/pending`. The tools that run each step are listed in
