@@ -299,3 +299,23 @@ views and is an estimate.
      - 88 M4.S.2 (tool row)
      - n/a
      - slice-pin-access
+   * - make signoff at f7b94ff, slice
+     - slice
+     - sign-off
+     - +97.9
+     - 0.0
+     - +6.9
+     - 0
+     - V0.M1.AUX.3 x2, M4.S.2 x88 (tool row)
+     - 4,106.1 um2
+     - signoff-release
+   * - make signoff at f7b94ff, top
+     - top
+     - sign-off
+     - +4.0
+     - 0.0
+     - +5.7
+     - 0
+     - see record
+     - 62,321 cells
+     - signoff-release
