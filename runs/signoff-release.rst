@@ -89,6 +89,23 @@ its bad case, cell origin
 Checks of the top run after the stop
 ------------------------------------
 
-The top's DRC on all 632 windows, LVS, IR and the clock checks were still
-running when this record was written; their verdicts follow below once
-read.
+``signoff run signoff/scc.toml --only drc,lvs,ir,clocks,routing,antenna,sdc,
+constrained,exceptions,levels,goals -j 4`` on the release build:
+
+- lvs: PASS, 7 of 7 (2,046 s), the GDS traced to the cells' pins, the
+  slices not checked inside;
+- antenna: N/A, the kit has no antenna rules;
+- drc: not ended. 186 of the 632 windows had been read after about 55
+  minutes when the run was stopped to leave time for the rest, so there is
+  no verdict. The deck's raw output on those 186 windows holds no marker of
+  M6.W.2 or V7.M7.EN.1, the two rules of the grid's via stacks; this is a
+  reading of the raw output, not of the command's judgement;
+- ir, clocks, routing, sdc, constrained, exceptions, levels, goals: not
+  judged in that run, whose four jobs were held by the DRC windows.
+
+The clocks check passed 16 of 16 on study build D, whose layout equals the
+release build's, in ``--only slack,clocks,electrical`` (run record Top
+closure). A run of ``--only ir,routing,sdc,constrained,exceptions,levels,
+goals`` was then started on the release build and had not ended after 18
+minutes, when this record was committed; those checks have no verdict on
+the release build.

@@ -38,8 +38,8 @@ drop has not yet had a `make signoff`.
 | flat timing, both modes and corners | no negative slack | setup +7.0 ps, hold +5.9 ps | setup +24.4 ps, hold +6.4 ps (before the pin copy) |
 | slew, capacitance, fanout | Liberty and SDC limits | pass, both levels | pass, both levels |
 | static IR drop | 0.5% slice, 2.5% top | slice pass; top: see record | not run |
-| DRC | no rule beyond a stock block's | slice: V0.M1.AUX.3 x2 (miss), M4.S.2 x88 (tool row); top: see record | not run |
-| LVS | pass | slice pass; top: see record | not run |
+| DRC | no rule beyond a stock block's | slice: V0.M1.AUX.3 x2 (miss), M4.S.2 x88 (tool row); top: read on 186 of 632 windows when stopped, no verdict | not run |
+| LVS | pass | pass, both levels | not run |
 | frozen pins, pin order, outline | unchanged from the base | n/a | slice pass; top pass with the pin copy |
 | slices and SRAM macros in their base places | unchanged | n/a | pass, both levels |
 | slice outline | 1.5:1 at 50% of the scan netlist (goal 17,500 um2) | 187.92 x 125.28 um, 23,543 um2, 26.6% (miss) | same outline |
@@ -77,9 +77,10 @@ Open, each with its figure in `signoff/pending` or in the run records:
   (run record Slice pin access at the fakeram pins);
 - two V0.M1.AUX.3 markers in the slice at router M1 pieces over cell pins,
   new in this layout and not yet mended;
-- the top's DRC, LVS, IR and clock checks of the release build, run after
-  the sign-off run was stopped (run record Make signoff from a clean
-  checkout);
+- the top's DRC on every window, and its IR, routing and constraint checks,
+  on the release build: the sign-off run was stopped by the machine and the
+  rerun of these checks had not ended (run record Make signoff from a clean
+  checkout); the clocks check passed on the identical study layout;
 - the key inputs' window: setup +4.0 ps at SS is the top's worst path,
   because the derates act on the whole insertion delay and the hold buffers
   on the key inputs spend the window (run record Top closure);
