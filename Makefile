@@ -40,7 +40,15 @@ $(eval $(call layout_stage,scc_slice,floorplan,$(SLICE)/synth/scc_slice.v,flow/s
 $(eval $(call layout_stage,scc_slice,place,$(SLICE)/floorplan.odb,flow/scc_slice/regions.tcl $(wildcard flow/scan/stitch.tcl)))
 $(eval $(call layout_stage,scc_slice,cts,$(SLICE)/place.odb,))
 $(eval $(call layout_stage,scc_slice,route,$(SLICE)/cts.odb,))
-$(eval $(call layout_stage,scc_slice,eco,$(SLICE)/route.odb,flow/eco/common.tcl))
+# contacts of the kit's cells, which the slice's ECO stage keeps the router's M1 off
+CONTACTS_FILE := $(BUILD)/cell_contacts.tcl
+$(CONTACTS_FILE): flow/lib/contacts.py flow/lib/platform.tcl
+	@mkdir -p $(@D)
+	klayout -zz -r flow/lib/contacts.py -rd "cell_gds=$(call platform,cell_gds)" -rd out_file=$@ \
+	  > $(@D)/cell_contacts.log 2>&1 || { tail -n 20 $(@D)/cell_contacts.log; exit 1; }
+$(SLICE)/%: export CELL_CONTACTS = $(abspath $(CONTACTS_FILE))
+
+$(eval $(call layout_stage,scc_slice,eco,$(SLICE)/route.odb,flow/eco/common.tcl $(CONTACTS_FILE)))
 $(eval $(call layout_stage,scc_slice,final,$(SLICE)/eco.odb,))
 
 # gds: cell layouts merged under the final def; the sram macros stay as abstracts

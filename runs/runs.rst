@@ -319,3 +319,13 @@ views and is an estimate.
      - see record
      - 62,321 cells
      - signoff-release
+   * - slice contact round on the release build
+     - slice
+     - ECO, sign-off drc
+     - +97.9
+     - 0.0
+     - +6.9
+     - 0
+     - M4.S.2 x88 (tool row)
+     - n/a
+     - slice-contacts

@@ -80,10 +80,109 @@ proc reroute_changes {cells net_names} {
 }
 
 # Gaps are refilled with plain fill only, because decap cells put beside routed M1 break its spacing.
-proc route_changes {report} {
+# The lowest layer may be raised for a round whose nets must keep off the cells' M1.
+proc route_changes {report {layer_min ""}} {
+  if {$layer_min eq ""} { set layer_min $::routing_layer_min }
   filler_placement [lsearch -all -inline -not $::filler_cells DECAP*]
   global_connect
   check_placement -verbose
-  detailed_route -bottom_routing_layer $::routing_layer_min -top_routing_layer $::routing_layer_max \
+  detailed_route -bottom_routing_layer $layer_min -top_routing_layer $::routing_layer_max \
     -output_drc [report_file $report] -verbose 1
+}
+
+# Router M1 over a cell's contacts
+# A cell's contact (V0) must be exactly as wide as the M1 over it, so the M1 must end at two opposite
+# sides of the contact. Where the router's M1 (a wire, or a VIA12's enclosure) lies on a contact
+# and the pin's own M1 runs on past it the other way, M1 runs past all four sides and the contact
+# is too narrow. The router sees no contacts: their boxes come from the kit's cell layouts
+# (flow/lib/contacts.py writes them, by cell, into the file CELL_CONTACTS names).
+proc read_cell_contacts {} {
+  if {![info exists ::env(CELL_CONTACTS)] || ![file readable $::env(CELL_CONTACTS)]} {
+    fail "no cell contact file (CELL_CONTACTS)"
+  }
+  source $::env(CELL_CONTACTS)
+  if {![dict size $cell_contacts]} { fail "no cell contacts in $::env(CELL_CONTACTS)" }
+  set ::cell_contacts $cell_contacts
+}
+
+# M1 boxes of a net's routing, wires and via enclosures alike
+proc routed_m1_boxes {wire} {
+  set boxes {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} continue
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M1"} continue
+        lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    } elseif {[[$shape getTechLayer] getName] eq "M1"} {
+      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc box_covers {outer inner} {
+  lassign $outer ox0 oy0 ox1 oy1
+  lassign $inner ix0 iy0 ix1 iy1
+  expr {$ox0 <= $ix0 && $ix1 <= $ox1 && $oy0 <= $iy0 && $iy1 <= $oy1}
+}
+
+# {net pin contact} for each contact of a net's cells that its routed and pin M1 run past on all four
+# sides; only contacts that the router's M1 touches are judged
+proc covered_contacts {} {
+  set found {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set routed [routed_m1_boxes $wire]
+    if {![llength $routed]} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $::cell_contacts $master]} continue
+      set transform [$inst getTransform]
+      set pin_boxes {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] eq "NULL" || [[$geometry getTechLayer] getName] ne "M1"} continue
+          set rect [$geometry getBox]
+          $transform apply $rect
+          lappend pin_boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+      foreach contact [dict get $::cell_contacts $master] {
+        set rect [odb::Rect {*}$contact]
+        $transform apply $rect
+        lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] x0 y0 x1 y1
+        set touched 0
+        foreach box $routed {
+          lassign $box bx0 by0 bx1 by1
+          if {$bx0 < $x1 && $x0 < $bx1 && $by0 < $y1 && $y0 < $by1} { set touched 1; break }
+        }
+        if {!$touched} continue
+        # a strip one nanometre wide outside each side must lie in one M1 box
+        set open 0
+        foreach strip [list [list $x0 [expr {$y0 - 1}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + 1}]] \
+                            [list [expr {$x0 - 1}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + 1}] $y1]] {
+          set covered 0
+          foreach box [concat $routed $pin_boxes] {
+            if {[box_covers $box $strip]} { set covered 1; break }
+          }
+          if {!$covered} { set open 1; break }
+        }
+        if {!$open} {
+          lappend found [list [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]" [list $x0 $y0 $x1 $y1]]
+        }
+      }
+    }
+  }
+  return $found
 }

@@ -169,6 +169,33 @@ if {$timing_misses || [llength $route_markers]} {
   file copy -force [report_file route_drc.rpt] [report_file eco_drc.rpt]
   lappend round_lines "no round: timing met, no router markers and no limit misses"
 }
+# contact rounds
+# Router M1 that runs past all four sides of a cell's contact (see covered_contacts) is taken up
+# and its nets routed again, until none is left or the rounds are spent; what is left stands in
+# the report for sign-off's DRC to judge.
+# Their nets are routed again with no M1 wire of their own, so that the router reaches each pin from
+# M2 by a via alone.
+read_cell_contacts
+set contact_rounds 3
+set contact_layer_min M2
+set covered [covered_contacts]
+for {set round 1} {$round <= $contact_rounds && [llength $covered]} {incr round} {
+  set nets [lsort -unique [lmap entry $covered { lindex $entry 0 }]]
+  lappend round_lines [format "contact round %d: %d contacts under router M1 on four sides, on nets %s" \
+    $round [llength $covered] [join $nets ", "]]
+  foreach entry $covered { lappend round_lines "  [lindex $entry 1] at [lindex $entry 2]" }
+  remove_fillers
+  set_routing_layers -signal $contact_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
+  global_route -start_incremental
+  reroute_changes {} $nets
+  route_changes eco_contact_drc.rpt $contact_layer_min
+  set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
+  set covered [covered_contacts]
+  lappend round_lines [format "contact round %d: %d router markers left, %d contacts left" \
+    $round [router_violations eco_contact_drc.rpt] [llength $covered]]
+}
+if {![llength $covered]} { lappend round_lines "contacts: none under router M1 on four sides" }
+
 check_supplies
 save_stage eco
 
