@@ -85,6 +85,20 @@ gds-slice: $(SLICE)/scc_slice.gds
 views-slice: $(SLICE)/views/scc_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE)/views/scc_slice_$(corner).lib)
 slice: place-slice
 
+# The slice's views as committed under views/REVISION, built again by every run so that sign-off
+# holds the committed ones equal to them; make views-commit renews the committed copies.
+VIEWS_REVISION ?= base
+VIEW_FILES := scc_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),scc_slice_$(corner).lib)
+VIEWS_BUILT := $(SLICE)/views_committed
+$(VIEWS_BUILT)/%: $(SLICE)/views/% tools/flow.mk
+	$(call view_copy,$<,$@)
+
+.PHONY: views-built views-commit
+views-built: $(addprefix $(VIEWS_BUILT)/,$(VIEW_FILES))
+views-commit: views-built
+	mkdir -p views/$(VIEWS_REVISION)
+	cp $(addprefix $(VIEWS_BUILT)/,$(VIEW_FILES)) views/$(VIEWS_REVISION)/
+
 # the pictures in doc/images, reduced copies of the routed slice's and top's
 .PHONY: readme-picture
 readme-picture: $(SLICE)/route.png $(BUILD)/scc/route.png

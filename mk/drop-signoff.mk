@@ -4,7 +4,7 @@
 ifneq ($(wildcard .git),)
 
 DROP_SIGNOFF_OUT = $(abspath $(BUILD))/signoff
-DROP_SIGNOFF_BUILD := drop-gds-slice drop-views-slice drop-gds-top
+DROP_SIGNOFF_BUILD := drop-gds-slice drop-views-slice drop-views-built drop-gds-top
 DROP_SIGNOFF_RUNS := drop-signoff-run-scc_slice drop-signoff-run-scc
 
 # the project's own checks, run by the copy's make on the drop's layouts

@@ -28,7 +28,7 @@ $(DROP)/src.copied: $(DROP)/src.sum
 # stages of the base's own make, run in the copy
 DROP_MAKE = $(MAKE) -C $(DROP_SRC) BUILD=$(DROP) BASE_PINS_DEF=$(abspath $(BUILD))/scc/floorplan.def
 DROP_STAGES := synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice \
-  synth-top floorplan-top place-top cts-top route-top gds-top equiv-slice handoff
+  views-built synth-top floorplan-top place-top cts-top route-top gds-top equiv-slice handoff
 
 define drop_stage
 .PHONY: drop-$(1)
@@ -39,6 +39,12 @@ $(foreach stage,$(DROP_STAGES),$(eval $(call drop_stage,$(stage))))
 
 .PHONY: drop-src
 drop-src: $(DROP)/src.copied
+
+# the drop's slice views, committed under views/drop
+.PHONY: drop-views-commit
+drop-views-commit: drop-views-built
+	mkdir -p views/drop
+	cp $(addprefix $(DROP)/scc_slice/views_committed/,$(VIEW_FILES)) views/drop/
 
 # every run of the copy's testbench, on the rtl of the drop; passes only with SIGNOFF PARTIAL
 DROP_BENCH := $(DROP)/signoff/bench

@@ -3,7 +3,7 @@
 # their reports in build/signoff/NAME, where the top's levels check reads the slice's verdict.
 SIGNOFF_LOGS := $(BUILD)/signoff-steps
 SIGNOFF_JOBS ?= 4
-SIGNOFF_BUILD := gds-slice views-slice gds-top
+SIGNOFF_BUILD := gds-slice views-slice views-built gds-top
 SIGNOFF_RUNS := signoff-run-scc_slice signoff-run-scc
 SIGNOFF_OWN := flat-timing flat-timing-bad-case outline-utilization-slice \
   final-utilization-slice final-utilization-top final-vt-share-slice final-vt-share-top \

@@ -58,3 +58,8 @@ input_pct = [0.0, 55.0]
 name = ["cand_*", "evt_*"]
 modes = ["func"]
 output_pct = [0.0, 55.0]
+
+# the slice's committed abstract and timing views (views/base) equal the ones built from this layout
+[[rebuilt]]
+committed = "views/base/*"
+built = "$build/scc_slice/views_committed/*"

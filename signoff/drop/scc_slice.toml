@@ -70,3 +70,8 @@ max = 14
 [[goal]]
 figure = "synth_cells"
 max = 21685
+
+# the drop slice's committed abstract and timing views (views/drop) equal the ones built from its layout
+[[rebuilt]]
+committed = "views/drop/*"
+built = "$build/scc_slice/views_committed/*"
