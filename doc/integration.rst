@@ -80,11 +80,26 @@ Resets
 ------
 
 ``rst_n`` and ``apb_presetn`` are asynchronous inputs and are synchronized
-inside the block. Both clocks must run while either reset is asserted. The
-minimum length of each reset and what a reset of one domain alone does are
-given in Interface, Resets. Note that a core reset leaves all slices
-disabled, so software must set the slice enables again before traffic can
-hit.
+inside the block. Both clocks must run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - After it rises
+   * - ``rst_n``
+     - 4 cycles of ``apb_pclk`` (40 ns)
+     - ``key_ready`` rises within 5 ``clk`` cycles
+   * - ``apb_presetn``
+     - 4 cycles of ``apb_pclk`` (40 ns)
+     - APB accesses wait with ``apb_pready`` low for at most 3 ``apb_pclk``
+       cycles, then are served
+
+The 4 cycles of the slower clock cover the two-stage synchronizers of both
+domains. What each reset clears and keeps is given in Interface, Resets.
+Note that a core reset leaves all slices disabled, so software must set the
+slice enables again before traffic can hit. Both revisions reset alike.
 
 Scan
 ----
@@ -124,7 +139,11 @@ characterized, so the IR results are estimates.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels under ``build/handoff/``.
+``make handoff`` writes the views of both levels under ``build/handoff/``,
+and ``make drop-handoff`` those of the final drop under the drop's build
+folder. The slice's abstract and its timing models of each revision are
+also committed, under ``views/base`` and ``views/drop``; each slice sign-off
+run holds them equal to the ones it has just built.
 
 .. list-table::
    :header-rows: 1
