@@ -129,7 +129,11 @@ M9 repeats each rail every 5.6 um. On M8 a VDD and a VSS strap form a pair
 1.0 um apart at an 11.2 um pitch, and each pair straddles the centre line of
 a slice row. The analysis draws a slice's current from its M5 straps along
 that line, and the thin M5 straps between the line and the nearest M8
-crossing of a rail otherwise dominate the drop at the slices.
+crossing of a rail otherwise dominate the drop at the slices. On the M8
+strap nearest each slice's centre line, the via stacks down to the slices'
+M5 straps stand at the strap's edge on the line's side, which cut the drop
+at the slices from 4.2% to below that of the top's own cells (run record
+Top: via stacks at the slices' centre lines).
 
 For IR each 256x128 macro is taken as 6 mW and each 256x64 or 64x256 macro as
 4 mW, all read every cycle. This gives 40 mW a slice and 320 mW at N = 8

@@ -88,3 +88,118 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "spine straps cut back to the rows: $trimmed"
+
+# via stacks at the slices' centre lines
+# The IR analysis draws each slice's current from its M5 straps on the slice's centre line, and the
+# current runs along the 0.12 um M5 strap to the nearest via stack up to M8. The seven-row stacks stand
+# at the middle of their 1.6 um M8 strap, so the nearest cut lay 1.25 um from the line where the strap's
+# edge is 0.71 um from it, and the top read 4.23% (VDD) and 3.66% (VSS) against 2.5%. On the M8 strap
+# nearest each slice's centre line, on either side, the stack's cuts move to the strap's edge on the
+# line's side, with 11 nm of M8 beyond the last cut; the M8 of the stack stays where the strap is.
+proc stack_via {name} {
+  set via [[block] findVia $name]
+  if {$via eq "NULL"} { fail "grid: no via $name" }
+  return $via
+}
+
+# The stack's vias are placed at the moved point, the M7 to M8 via as a copy, drawn as boxes, whose
+# M8 box stays where the strap is. OpenROAD's grid checker joins a via to the metal under its origin,
+# so a via whose cuts stood off its origin was read as unconnected.
+proc shifted_top_via {via shift} {
+  set name [format "%s_m8%s%d" [$via getName] [expr {$shift < 0 ? "p" : "m"}] [expr {abs($shift)}]]
+  set copy [[block] findVia $name]
+  if {$copy ne "NULL"} { return $copy }
+  set top [$via getTopLayer]
+  set copy [odb::dbVia_create [block] $name]
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    set dy [expr {$layer eq $top ? -$shift : 0}]
+    odb::dbBox_create $copy $layer [$box xMin] [expr {[$box yMin] + $dy}] [$box xMax] [expr {[$box yMax] + $dy}]
+  }
+  return $copy
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set m8 [[ord::get_db_tech] findLayer M8]
+set cut_half [expr {round(0.25 * $dbu)}]
+set m8_cut_margin [expr {round(0.011 * $dbu)}]
+set slice_lines {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne "scc_slice"} continue
+  set box [$inst getBBox]
+  lappend slice_lines [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {![llength $slice_lines]} { fail "grid: no slice to shift the via stacks at" }
+
+set shifted 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    # M8 straps, and the vias of each stack by their common origin
+    # and the M6 and M7 patches that join a stack's pads, by their centre
+    set straps {}
+    set stacks [dict create]
+    set patches [dict create]
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        dict lappend stacks [$box getViaXY] $box
+      } elseif {[$box getTechLayer] eq $m8} {
+        lappend straps [list [$box yMin] [$box yMax]]
+      } elseif {[[$box getTechLayer] getName] in {M6 M7}} {
+        dict lappend patches [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $box
+      }
+    }
+    set moves {}
+    dict for {point parts} $stacks {
+      lassign $point x y
+      set names [lmap part $parts { expr {[$part getBlockVia] eq "NULL" ? "" : [[$part getBlockVia] getName]} }]
+      if {![llength [lsearch -all -inline $names via7_8_*]]} continue
+      foreach line $slice_lines {
+        lassign $line x0 x1 line_y
+        if {$x < $x0 || $x > $x1} continue
+        set strap {}
+        foreach candidate $straps {
+          if {$y > [lindex $candidate 0] && $y < [lindex $candidate 1]} { set strap $candidate }
+        }
+        if {![llength $strap]} continue
+        lassign $strap low high
+        if {abs($line_y - $y) > 2 * ($high - $low)} continue
+        # only the strap nearest to the line on its side
+        set side [expr {$y < $line_y ? 1 : -1}]
+        set nearer 0
+        foreach other $straps {
+          set other_y [expr {([lindex $other 0] + [lindex $other 1]) / 2}]
+          if {($side > 0 && $other_y > $y && $other_y < $line_y) || ($side < 0 && $other_y < $y && $other_y > $line_y)} {
+            set nearer 1
+          }
+        }
+        if {$nearer} continue
+        set shift [expr {$side > 0 ? $high - $m8_cut_margin - $cut_half - $y : $low + $m8_cut_margin + $cut_half - $y}]
+        lappend moves [list $x $y $shift $parts]
+      }
+    }
+    foreach move $moves {
+      lassign $move x y shift parts
+      if {[llength $parts] != 3} { fail "grid: [llength $parts] vias in the stack at $x $y" }
+      foreach part $parts {
+        set via [$part getBlockVia]
+        if {$via eq "NULL"} { fail "grid: the stack at $x $y holds a technology via" }
+        if {[[$via getTopLayer] getName] eq "M8"} { set via [shifted_top_via $via $shift] }
+        set shape [$part getWireShapeType]
+        odb::dbSBox_destroy $part
+        odb::dbSBox_create $swire $via $x [expr {$y + $shift}] $shape
+      }
+      if {[dict exists $patches [list $x $y]]} {
+        foreach patch [dict get $patches [list $x $y]] {
+          set layer [$patch getTechLayer]
+          set shape [$patch getWireShapeType]
+          lassign [list [$patch xMin] [$patch yMin] [$patch xMax] [$patch yMax]] px0 py0 px1 py1
+          odb::dbSBox_destroy $patch
+          odb::dbSBox_create $swire $layer $px0 [expr {$py0 + $shift}] $px1 [expr {$py1 + $shift}] $shape
+        }
+      }
+      incr shifted
+    }
+  }
+}
+puts "via stacks moved to the strap edge at the slices' centre lines: $shifted"
+if {!$shifted} { fail "grid: no via stack moved at the slices' centre lines" }
