@@ -31,9 +31,12 @@ drop-signoff:
 
 # sign-off runs in the copy, each passing only with SIGNOFF PASS
 # The copy's run table is the checkout's, renewed by --record, so it is copied back after the run.
+# The drop's build folder is named through a link inside the copy, so that each run records its
+# layout files by a path inside the project: the top's levels check finds the slice's run by the
+# GDS that it judged, and with the folder named by its absolute path that run had recorded none.
 # arguments: level, further options
-drop_signoff_run = mkdir -p $(SIGNOFF_LOGS); \
-  ( cd $(DROP_SRC) && signoff run signoff/drop/$(1).toml -D build=$(DROP) -D base=$(abspath $(BUILD)) $(2) \
+drop_signoff_run = mkdir -p $(SIGNOFF_LOGS); ln -sfn $(DROP) $(DROP_SRC)/build; \
+  ( cd $(DROP_SRC) && signoff run signoff/drop/$(1).toml -D build=build -D base=$(abspath $(BUILD)) $(2) \
     -j $(SIGNOFF_JOBS) --record --out $(DROP_SIGNOFF_OUT)/drop-$(1) ) 2>&1 | tee $(SIGNOFF_LOGS)/drop-$(1).out; \
   cmp -s $(DROP_SRC)/runs/signoff.csv runs/signoff.csv || cp $(DROP_SRC)/runs/signoff.csv runs/signoff.csv; \
   last="$$(tail -n 1 $(SIGNOFF_LOGS)/drop-$(1).out)"; \

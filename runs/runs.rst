@@ -308,7 +308,7 @@ views and is an estimate.
      - 0
      - V0.M1.AUX.3 x2, M4.S.2 x88 (tool row)
      - 4,106.1 um2
-     - signoff-release
+     - signoff-f7b94ff
    * - make signoff at f7b94ff, top
      - top
      - sign-off
@@ -318,7 +318,7 @@ views and is an estimate.
      - 0
      - see record
      - 62,321 cells
-     - signoff-release
+     - signoff-f7b94ff
    * - slice contact round on the release build
      - slice
      - ECO, sign-off drc

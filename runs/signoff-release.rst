@@ -1,111 +1,90 @@
 Make signoff from a clean checkout
 ==================================
 
-``make signoff SIGNOFF_JOBS=6`` on a fresh clone of commit f7b94ff, with
-``build/`` linked to an empty folder and four layout threads. It built the
-slice (gds-slice 293 s, views 6 s) and the top (gds-top 1,141 s), whose
-layouts equal the study builds of the run record Top closure (slice run 17,
-top build D; the slice's final DEF is the same file). The slice's whole
-sign-off run took 885 s.
+Two runs of ``make signoff`` on fresh clones, each with ``build/`` linked to
+an empty folder, four layout threads and ``SIGNOFF_JOBS=8``, with no other
+sign-off run of a top beside them.
 
-The top's whole sign-off run was ended by the machine after 4,564 s, when
-the sign-off process held 27.6 GB and the machine ran out of memory beside
-other work. Its checks that had ended by then stand below. The own checks
-that followed it then failed for a full disk (0 s each, the study builds had
-filled it); the disk was cleared and they were run again from the same
-clone, in the same order. The checks of the top that had not run (drc, lvs,
-ir, clocks, routing, antenna, sdc, constrained, exceptions, levels, goals)
-were run in one ``signoff run signoff/scc.toml --only ...`` on the same
-build. This is therefore not one whole run of make signoff, and its run
-table holds the slice's figures only.
+- Run A, commit 8f370b1: the whole target, both revisions, 11,595 s.
+- Run B, commit ab60508, which moves the top grid's via stacks at the slices'
+  centre lines (run record Top: via stacks at the slices' centre lines): the
+  base revision's steps alone, ``make signoff SIGNOFF_JOBS=8
+  DROP_SIGNOFF_STEPS=``, because a second run of both revisions would not
+  have ended within the session.
 
-Slice
------
+Run A, commit 8f370b1
+---------------------
 
-``SIGNOFF FAIL scc_slice``: 26 checks passed, among them slack (setup
-+97.9 ps, hold +6.9 ps), electrical, ir, lvs, gatesim (24 of 24), mutants,
-coverage, equiv, rtl and power (69.1 mW). The goal on the die area is open
-as listed, and DRC fails::
+Verdicts:
 
-  fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction
-  perpendicular to the M1 length' at (142.89, 31.45) in scc_slice, (101.31, 19.57) in scc_slice
-  fail rule/M4.S.2: 88 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
-  fail die_area_um2: 23543 (at most 17500) [open: ...]
+================  ===============================================================
+level             verdict
+================  ===============================================================
+slice, base       SIGNOFF OPEN: 27 passed; open: drc (M4.S.2, tool row), goals
+                  (die area)
+top, base         SIGNOFF FAIL: 26 passed; failed: ir (VDD 4.23%, VSS 3.66%
+                  against 2.5%); open: drc (M4.S.2 of the slices, tool row),
+                  levels (the slice is open)
+slice, drop       SIGNOFF OPEN: 27 passed; open: drc (M4.S.2, tool row), goals
+                  (die area)
+top, drop         SIGNOFF FAIL: 27 passed; failed: levels; open: drc (M4.S.2 of
+                  the slices, tool row)
+================  ===============================================================
 
-The two V0.M1.AUX.3 markers are new in this layout. Each lies under an M1
-piece 36 nm long that the router drew between two VIA12 cuts over the A pin
-of an OR2x2 cell (nets ``_03870_`` and ``_03939_``); the slice routes signals
-on M1 for want of vertical tracks in its channels. They were not in the
-pending list when the run was made and are listed since, with the cause;
-the fix (keeping the router's M1 pieces off cell pins, then an ECO on the
-routed slice) is not yet made. The M4.S.2 markers stand as a tool row (run
-record Slice pin access at the fakeram pins).
+Timing on extracted parasitics, func mode (sign-off slack check, ps):
 
-Top
----
+=============  ===========  ===========  ===========  ===========
+level          setup SS     hold FF      hold SS      worst setup path
+=============  ===========  ===========  ===========  ===========
+slice, base    +97.9        +6.9         +18.2        scan_en to a clock gate
+top, base      +13.0        +4.9         +18.3        key_data to u_key.key
+slice, drop    +60.5        +7.1         +17.4        scan_en to a clock gate
+top, drop      +3.8         +4.0         +20.5        key_data to u_key.key
+=============  ===========  ===========  ===========  ===========
 
-Checks that ended before the run was stopped, all passed: lock, size,
-structure, design, equiv, bench (16 of 16), coverage, rtl, gatesim (24 of
-24), mutants, power, grid, placement, parasitics, electrical (13 of 13),
-corners, slack (36 of 36) and crossings (7 of 7). From the slack check's
-reports:
+The top's DRC read every one of its 632 windows in both revisions. It found
+no marker of M6.W.2 or V7.M7.EN.1, the grid's stacked-via rules that the run
+at 8d70320 had broken 2,148 and 348 times, so their pending rows stay
+removed; the only judged rule left is M4.S.2 at the fakeram abstracts'
+pins inside the slices (330 markers), a tool row. The slice's DRC read 50
+of its 247 windows, as every whole run of the slice does, and has no
+V0.M1.AUX.3 marker after the contact rounds of the ECO stage (run record
+Slice: router M1 over the cells' contacts).
 
-==========  ======  =========  ========
-mode        corner  setup      hold
-==========  ======  =========  ========
-func        SS      +4.0 ps    +19.0 ps
-func        FF      +132.6 ps  +5.7 ps
-shift       SS      +49.1 ps   +19.0 ps
-shift       FF      +366.4 ps  +5.7 ps
-==========  ======  =========  ========
+Misses of run A, each with its cause:
 
-The worst setup path is a key input (``key_data`` to ``u_key.key``) at SS,
-the narrow window of run record Top closure.
+- top IR, base: 4.23% (VDD) and 3.66% (VSS) against 2.5%, at the slices;
+  the grid's seven-row via stacks stood 1.43 um along the slices' M5 straps
+  from the drawing points. Fixed at ab60508 (run B).
+- top levels, drop: the drop slice's own run, given its build folder by an
+  absolute path, recorded no GDS among its inputs, so the top's levels check
+  found no run that had judged the slice's GDS. The drop top's power (18.0
+  mW) and IR (0.92%) therefore left the slices out and are not valid
+  figures. The drop's sign-off runs now name the build folder through a link
+  inside the drop's copy (``mk/drop-signoff.mk``). Run again that way on
+  run A's drop build, the drop slice's run recorded
+  ``build/scc_slice/scc_slice.gds`` among its inputs and ended SIGNOFF OPEN
+  (28 passed; open: drc, goals), and the drop top's ``--only levels`` then
+  read it (levels open, listed at the slice's level). The drop top's whole
+  run with the slices' power in its IR check has not been made.
 
-The checks run after the stop: see the table at the end of this record.
+Own checks of run A: every step passed except ``outline-utilization-slice``
+(26.59% against 49 to 51%, listed). Flat timing across the hierarchy
+(``make flat-timing``, slack in ps):
 
-Own checks
-----------
+==============  ==========  ==========  ==========  ==========
+revision        func SS     func FF     shift SS    shift FF
+                setup/hold  setup/hold  setup/hold  setup/hold
+==============  ==========  ==========  ==========  ==========
+base            +12.6/+18.5 +145.5/+5.3 +131.9/+18.5 +440.6/+5.3
+drop            +24.3/+14.9 +133.8/+4.0 +167.3/+14.9 +452.2/+4.0
+==============  ==========  ==========  ==========  ==========
 
-==========================  ======  ================================================
-step                        result  note
-==========================  ======  ================================================
-flat-timing                 PASS    func: setup +7.0 ps (SS), hold +5.9 ps (FF);
-                                    shift: +59.3 ps, +5.9 ps
-flat-timing-bad-case        PASS
-outline-utilization-slice   FAIL    26.59% against 49 to 51%, listed in the pending
-                                    list
-final utilization, Vt       PASS
-share and floorplan, both
-levels
-scan flush, both levels     PASS    (top run again after the disk was cleared)
-and the bad case
-four-state runs, bad cases  PASS    run again after the disk was cleared
-bench-bad-case, bump feed   PASS    run again after the disk was cleared
-points, clock latency and
-its bad case, cell origin
-==========================  ======  ================================================
+Clock latency at ``clk`` (``make clock-latency``, mean over the top's
+registers): base 590.7 ps (SS) and 365.2 ps (FF), skew 24.9 ps at SS; drop
+608.3 ps and 378.2 ps. The slice's own registers: 279.6 ps (SS) and 165.5 ps
+(FF) in the base.
 
-Checks of the top run after the stop
-------------------------------------
-
-``signoff run signoff/scc.toml --only drc,lvs,ir,clocks,routing,antenna,sdc,
-constrained,exceptions,levels,goals -j 4`` on the release build:
-
-- lvs: PASS, 7 of 7 (2,046 s), the GDS traced to the cells' pins, the
-  slices not checked inside;
-- antenna: N/A, the kit has no antenna rules;
-- drc: not ended. 186 of the 632 windows had been read after about 55
-  minutes when the run was stopped to leave time for the rest, so there is
-  no verdict. The deck's raw output on those 186 windows holds no marker of
-  M6.W.2 or V7.M7.EN.1, the two rules of the grid's via stacks; this is a
-  reading of the raw output, not of the command's judgement;
-- ir, clocks, routing, sdc, constrained, exceptions, levels, goals: not
-  judged in that run, whose four jobs were held by the DRC windows.
-
-The clocks check passed 16 of 16 on study build D, whose layout equals the
-release build's, in ``--only slack,clocks,electrical`` (run record Top
-closure). A run of ``--only ir,routing,sdc,constrained,exceptions,levels,
-goals`` was then started on the release build and had not ended after 18
-minutes, when this record was committed; those checks have no verdict on
-the release build.
+Step times of run A (s): gds-slice 268, gds-top 673, slice sign-off 647,
+top sign-off 2,965, drop slice sign-off 719, drop top sign-off 5,496 (beside
+a study run), the own checks of both revisions about 900 in all.

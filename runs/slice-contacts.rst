@@ -2,7 +2,7 @@ Slice: router M1 over the cells' contacts
 =========================================
 
 The slice's DRC in the make signoff run at f7b94ff (run record Make signoff
-from a clean checkout) failed V0.M1.AUX.3 twice::
+at f7b94ff) failed V0.M1.AUX.3 twice::
 
   fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the
   direction perpendicular to the M1 length'
