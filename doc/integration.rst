@@ -57,23 +57,32 @@ arrival (see Interface, Port timing).
    :header-rows: 1
 
    * - Clock and sinks
-     - SS, min / mean / max (ps)
-     - FF, min / mean / max (ps)
+     - base, SS, min / mean / max (ps)
+     - base, FF
+     - drop, SS
+     - drop, FF
    * - ``clk``, the top's registers
-     - 690.6 / 705.6 / 733.7
-     - 437.8 / 448.4 / 465.4
-   * - ``clk``, the slices' registers (slice pin and the slice's own tree)
-     - 706.5 / 717.8 / 733.0
-     - 454.5 / 461.2 / 470.7
+     - 576.4 / 590.7 / 619.6
+     - 349.5 / 365.2 / 377.9
+     - 591.8 / 608.3 / 631.6
+     - 361.0 / 378.2 / 392.0
+   * - ``clk``, the slices' registers (slice pin and the slice's view)
+     - 584.1 / 594.6 / 606.9
+     - 364.8 / 371.4 / 379.0
+     - 609.1 / 618.1 / 633.9
+     - 377.7 / 385.5 / 398.2
    * - ``apb_pclk``, registers
-     - 202.0 / 218.4 / 227.5
-     - 120.0 / 128.9 / 139.2
+     - 231.5 / 240.3 / 250.9
+     - 135.0 / 140.6 / 149.2
+     - 209.2 / 221.4 / 234.1
+     - 122.4 / 132.2 / 139.3
 
-The figures are those of the base revision's layout that ``make signoff``
-builds, measured by ``make clock-latency`` on its extracted parasitics
-(run record Clock insertion delay and skew). The chip must expect the
-registers of the block to see the ``clk`` edge about 706 ps after the pin at
-SS and 448 ps after it at FF. They change with any rebuild, and each
+The figures are measured by ``make clock-latency`` on the extracted
+parasitics of the layouts that ``make signoff`` built at commit 8f370b1
+(run record Make signoff from a clean checkout, run A), for both revisions. The chip must expect the
+registers of the block to see the ``clk`` edge about 591 ps after the
+pin at SS and 365 ps after it at FF in the base revision, and about
+608 ps and 378 ps in the final drop. They change with any rebuild, and each
 revision's timing views state its own.
 
 Resets
@@ -131,14 +140,37 @@ a slice row. The analysis draws a slice's current from its M5 straps along
 that line, and the thin M5 straps between the line and the nearest M8
 crossing of a rail otherwise dominate the drop at the slices. On the M8
 strap nearest each slice's centre line, the via stacks down to the slices'
-M5 straps stand at the strap's edge on the line's side, which cut the drop
-at the slices from 4.2% to below that of the top's own cells (run record
-Top: via stacks at the slices' centre lines).
+M5 straps stand at the strap's edge on the line's side, which shortens that
+M5 path from 1.43 to 0.89 um; the top's static IR drop still misses its
+2.5% share at the slices (run record Top: via stacks at the slices' centre
+lines), so the grid over the slices is not final.
 
 For IR each 256x128 macro is taken as 6 mW and each 256x64 or 64x256 macro as
 4 mW, all read every cycle. This gives 40 mW a slice and 320 mW at N = 8
 before any logic. These macro figures are assumed for the analysis, not
 characterized, so the IR results are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off power and IR checks)
+     - base revision
+     - final drop
+   * - power of a slice, the bench's workload
+     - 69.1 mW, of which 66.9 mW in the SRAM macros
+     - 69.4 mW
+   * - power of the block, eight slices included
+     - 569.2 mW (run A)
+     - not yet judged with the slices counted
+   * - static IR drop in a slice, of its 0.5% share
+     - 0.22%
+     - 0.22%
+   * - static IR drop at the top, of its 2.5% share
+     - 3.68% VDD, 3.09% VSS (run B, a miss)
+     - not yet judged with the slices counted
+
+The figures come from run A of run record Make signoff from a clean
+checkout, and the base top's IR drop from its run B.
 
 Hand-off views
 --------------

@@ -329,3 +329,53 @@ views and is an estimate.
      - M4.S.2 x88 (tool row)
      - n/a
      - slice-contacts
+   * - make signoff at 8f370b1 (run A), top
+     - top
+     - sign-off
+     - +13.0
+     - 0.0
+     - +4.9
+     - 0
+     - M4.S.2 x330 (tool row); IR 4.23% (miss)
+     - 57,052 cells
+     - signoff-release
+   * - via stacks moved, IR study on run A's layout
+     - top
+     - sign-off ir
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - IR 0.73% VDD, 0.94% VSS
+     - n/a
+     - top-ir-stacks
+   * - make signoff at 8f370b1 (run A), drop slice
+     - slice
+     - sign-off
+     - +60.5
+     - 0.0
+     - +7.1
+     - 0
+     - M4.S.2 (tool row)
+     - 28,229 cells
+     - signoff-release
+   * - make signoff at 8f370b1 (run A), drop top
+     - top
+     - sign-off
+     - +3.8
+     - 0.0
+     - +4.0
+     - 0
+     - M4.S.2 (tool row); levels miss
+     - 58,845 cells
+     - signoff-release
+   * - make signoff at ab60508 (run B), top
+     - top
+     - sign-off
+     - pass
+     - 0.0
+     - pass
+     - 0
+     - M4.S.2 x348 (tool row); IR 3.68% (miss)
+     - n/a
+     - signoff-release

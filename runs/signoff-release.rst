@@ -55,7 +55,9 @@ Misses of run A, each with its cause:
 
 - top IR, base: 4.23% (VDD) and 3.66% (VSS) against 2.5%, at the slices;
   the grid's seven-row via stacks stood 1.43 um along the slices' M5 straps
-  from the drawing points. Fixed at ab60508 (run B).
+  from the drawing points. The stacks were moved at ab60508; run B still
+  reads 3.68% and 3.09% (run record Top: via stacks at the slices' centre
+  lines).
 - top levels, drop: the drop slice's own run, given its build folder by an
   absolute path, recorded no GDS among its inputs, so the top's levels check
   found no run that had judged the slice's GDS. The drop top's power (18.0
@@ -88,3 +90,37 @@ registers): base 590.7 ps (SS) and 365.2 ps (FF), skew 24.9 ps at SS; drop
 Step times of run A (s): gds-slice 268, gds-top 673, slice sign-off 647,
 top sign-off 2,965, drop slice sign-off 719, drop top sign-off 5,496 (beside
 a study run), the own checks of both revisions about 900 in all.
+
+Run B, commit ab60508
+---------------------
+
+The base revision's steps of ``make signoff`` (``DROP_SIGNOFF_STEPS=``) on
+a fresh clone of ab60508. The run had not ended when this record was
+committed: the top's routing check and the own checks were still running.
+
+================  ===============================================================
+level             verdict
+================  ===============================================================
+slice, base       SIGNOFF OPEN: 27 passed; open: drc (M4.S.2, tool row), goals
+                  (die area)
+top, base         not ended: 27 checks had passed; failed: ir (VDD 3.68%, VSS 3.09%); open: drc (M4.S.2 of the slices, tool row, 348 markers); routing still running
+================  ===============================================================
+
+The slice's layout is the same as in run A (same inputs, same thread
+count), and so are its figures. The top's:
+
+=====================================  ==================================
+figure                                 run B
+=====================================  ==================================
+setup, func, SS / hold, func, FF       slack check 36 of 36 pass; figures in the run's report
+hold, func, SS                         as above
+worst setup path                       as above
+static IR drop, VDD / VSS              3.68% (25.8 mV at u_slice1) / 3.09% (21.6 mV at u_slice2), a miss
+DRC                                    M4.S.2 only, 348 markers on all 632 windows (tool row)
+power, eight slices included           read at the run's end
+flat timing, func SS setup / FF hold   not yet run
+clock latency at clk, SS / FF          not yet run
+placed cells of the top                as built: setup +2.8 ps and hold +1.9 ps in the flow after one ECO round (430 cells changed)
+=====================================  ==================================
+
+Own checks of run B: not yet run when this record was committed.

@@ -37,23 +37,13 @@ Study
 
 The stacks of the M8 strap nearest each slice's centre line were moved in a
 copy of the release build's final DEF and ``signoff run signoff/scc.toml
---only ir`` was run on each copy (both passed):
-
-=============================================  =========  =========
-Via stacks at the slices' centre lines         VDD        VSS
-=============================================  =========  =========
-release build, stacks at the strap's middle    4.23%      3.66%
-cuts moved 0.52 um to the line's side          0.73%      0.94%
-as above, with the middle stack kept as well   0.73%      0.94%
-=============================================  =========  =========
-
-With the cuts moved, the worst points are the top's own cells
-(``clkbuf_14_0_0_clk`` at (8.532, 200.61) for VDD, ``hold18308`` at
-(386.721, 263.52) for VSS), no longer the slices. A second stack beside the
-moved one changed nothing, since the current enters at the cut nearest the
-line, so only the move is taken. The copies' moved stacks were not made
-DRC-clean (their M8 pads stood 0.52 um off the strap); they served the IR
-reading only.
+--only ir`` was run on each copy. Both read 0.73% (VDD) and 0.94% (VSS),
+with the worst points at the top's own cells. These figures are not valid:
+the copies named the slices' layout through another folder, so the power
+check found no run of the slice that had judged that GDS and counted no
+slice power (the same fault as the drop top's levels check in run A of run
+record Make signoff from a clean checkout). The fix below was taken on
+their strength, and run B then measured it with the slices counted.
 
 Fix
 ---
@@ -71,3 +61,24 @@ it. The layout tool's supply check passed it, but OpenROAD's grid check,
 which sign-off runs, failed the top's VDD (PSM-0069) on that layout, while
 it passes the release build's and the version taken here, whose vias stand
 at their own origins. The floorplan of the version taken passes both.
+
+Result
+------
+
+Run B of run record Make signoff from a clean checkout (commit ab60508),
+with the slices' power counted: the stacks stand at the strap's edge and
+the M5 path from the stack to the drawing point is 0.89 um instead of
+1.43 um, but the top's VDD still read 3.68% (25.8 mV at u_slice1) and the VSS 3.09% (21.6 mV at u_slice2). The solver's current file at
+slice 1 (mA)::
+
+  M5 (93.18, 61.749) to (93.18, 62.64)  2.673   the strap from the moved stack to the line
+  M6 to M7 at (93.18, 61.437)           2.372
+  M7 to M8 at (93.18, 61.437)           2.006
+
+The 2.7 mA that each strap draws crosses 0.89 um of the 0.12 um M5 strap
+(about 3.4 ohm) and a stack of seven cuts a level, so moving the stack
+alone cannot reach 2.5%. The class stays open: the next step is a path from
+the drawing line itself, such as a second stack on each M5 strap at the
+slice's centre line joined by M7 to the M8 strap, or M8 straps of each rail
+over the line, and every study of it must name the slices' layout by the
+path that their own sign-off run judged.

@@ -12,41 +12,46 @@ slice `scc_slice` placed eight times, with 72 SRAM macros.
 ![Routed top](doc/images/scc_route.png)
 
 The top routed at 787.32 x 393.66 um with its eight slices, two rows facing
-the spine that holds the top's logic (top build D of run record Top
-closure, which `make signoff` reproduces). `doc/images/scc_slice_route.png`
-shows one slice; both pictures are made by `make readme-picture`.
+the spine that holds the top's logic, as `make signoff` built it at commit
+ab60508 (run B of run record Make signoff from a clean checkout).
+`doc/images/scc_slice_route.png` shows one slice; both pictures are reduced
+from the route stage's pictures.
 
 ## Targets and results
 
-The base revision's figures come from `make signoff` on a clean clone of
-commit f7b94ff (run record Make signoff from a clean checkout). That run
-was not whole: the machine ran out of memory during the top's sign-off run,
-and the top's checks that had not ended were run again with `signoff run
---only` on the same build. The final drop's figures come from study builds
-of the drop's patches at later commits (run records named in the rows); the
-drop has not yet had a `make signoff`.
+The base revision's figures come from run B of run record Make signoff from
+a clean checkout: the base revision's steps of `make signoff` on a clean
+clone of commit ab60508. The final drop's figures come from run A: the whole
+`make signoff` on a clean clone of commit 8f370b1, before the top grid's via
+stacks were moved (that commit's base top failed IR) and before the drop's
+sign-off runs named their build folder through a link (its drop top failed
+levels, and its power and IR left the slices out). The drop has not yet had
+a whole run with both fixes.
 
-| Target | Limit | Base revision (f7b94ff) | Final drop (study builds) |
+| Target | Limit | Base revision (run B, ab60508) | Final drop (run A, 8f370b1) |
 |---|---|---|---|
+| sign-off verdict, slice | SIGNOFF PASS | OPEN: drc (M4.S.2, tool row), goals (die area) | OPEN: drc (M4.S.2, tool row), goals (die area) |
+| sign-off verdict, top | SIGNOFF PASS | FAIL: ir (VDD 3.68%, VSS 3.09% against 2.5%); open: drc (M4.S.2, tool row), levels; its routing check had not ended at this commit | FAIL: levels (fixed since); open: drc (M4.S.2, tool row) |
 | throughput | 1000 lookups per kilocycle less writes | 1000 | 1000 |
 | latency, key accepted to header | at most 17 cycles | 14 | 14 |
-| testbench | pass | 16 of 16 (top), 15 of 15 (slice), gatesim 24 of 24 at both levels | 12 of 12 runs at both levels; gatesim not run |
-| coverage, lines and branches | 90% | pass, both levels | 100% lines, 99.5% branches (top); 100% (slice) |
-| mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20, top pass (two survivors listed) | slice 30 of 30 and 20 of 20, top 30 of 30 and 18 of 20 |
+| testbench | pass | 16 of 16 (top), 15 of 15 (slice), gatesim 24 of 24 at both levels | 16 of 16 (top), 15 of 15 (slice), gatesim 24 of 24 at both levels |
+| coverage, lines and branches | 90% | top 100% and 99.4%, slice 100% and 100% | top 100% and 99.5%, slice 100% and 100% |
+| mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | slice 30 of 30 and 20 of 20, top 30 of 30 and 18 of 20 |
 | slice setup (SS) / hold (FF) | at least 0 | +97.9 ps / +6.9 ps | +60.5 ps / +7.1 ps |
-| top setup (SS) / hold (FF), both modes | at least 0 | +4.0 ps / +5.7 ps | +3.8 ps / +4.0 ps |
-| flat timing, both modes and corners | no negative slack | setup +7.0 ps, hold +5.9 ps | setup +24.4 ps, hold +6.4 ps (before the pin copy) |
+| top setup (SS) / hold (FF), both modes | at least 0 | slack check 36 of 36 pass (run A at 8f370b1: +13.0 ps / +4.9 ps) | +3.8 ps / +4.0 ps |
+| flat timing, both modes and corners | no negative slack | not yet run in run B (run A: setup +12.6 ps, hold +5.3 ps) | setup +24.3 ps, hold +4.0 ps |
 | slew, capacitance, fanout | Liberty and SDC limits | pass, both levels | pass, both levels |
-| static IR drop | 0.5% slice, 2.5% top | slice pass; top: see record | not run |
-| DRC | no rule beyond a stock block's | slice: V0.M1.AUX.3 x2 (miss), M4.S.2 x88 (tool row); top: read on 186 of 632 windows when stopped, no verdict | not run |
-| LVS | pass | pass, both levels | not run |
-| frozen pins, pin order, outline | unchanged from the base | n/a | slice pass; top pass with the pin copy |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.22%, top 3.68% VDD, 3.09% VSS (miss) | slice 0.22%; top not valid (slices left out) |
+| DRC | no rule beyond a stock block's | only M4.S.2 at the fakeram pins (tool row), both levels | only M4.S.2 at the fakeram pins (tool row), both levels |
+| LVS | pass | pass, both levels | pass, both levels |
+| frozen pins, pin order, outline | unchanged from the base | n/a | pass, both levels |
 | slices and SRAM macros in their base places | unchanged | n/a | pass, both levels |
 | slice outline | 1.5:1 at 50% of the scan netlist (goal 17,500 um2) | 187.92 x 125.28 um, 23,543 um2, 26.6% (miss) | same outline |
 | top outline | 2:1, channels at most 12 um | 787.32 x 393.66 um, channels 11.88 um | same outline |
-| SLVT share | at most 28% of cells | slice 0.9%, top under 28% (own check passes) | slice 2.0%, top 11.2% |
-| cells, N = 8 | about 183,000 | 284,153 (8 x 27,729 + 62,321) | 8 x 28,229 + 58,440 |
-| clock at the registers after the `clk` pin | stated | 706 ps (SS), 448 ps (FF) | not measured |
+| SLVT share | at most 28% of cells | slice 1.2%, top not yet run in run B (run A: 13.5%) | slice 2.0%, top 13.6% |
+| cells, N = 8 | about 183,000 | 182,540 synthesized logic cells at all levels; placed 8 x 27,729 + 57,052 = 278,884 (run A) | 20,722 logic cells a slice and 23,113 at the top; placed 8 x 28,229 + 58,845 |
+| power (the bench's workload) | stated | slice 69.1 mW, block 569.2 mW (run A) | slice 69.4 mW; block not valid |
+| clock at the registers after the `clk` pin | stated | run A: 590.7 ps (SS), 365.2 ps (FF); run B not yet measured | 608.3 ps (SS), 378.2 ps (FF) |
 
 Every figure that involves an SRAM rests on the typical-only macro views and
 is an estimate. The recorded figures of the whole runs are in
@@ -58,40 +63,35 @@ Signed off: nothing. The base RTL is frozen at commit 9c09a94
 (Specification, RTL freeze), with the slice at 187.92 x 125.28 um
 (23,542.6 um2) and the top at 787.32 x 393.66 um (309,936 um2).
 
-Closed in the base revision: timing at both levels and across the
-hierarchy in both modes on extracted parasitics; electrical limits; the
-slice's IR, LVS, gate simulation, equivalence, mutants and coverage; the
-top's grid, placement, macros, crossings, gate simulation, equivalence,
-mutants and coverage; scan flush and four-state runs; the own target
-checks; the bench's own slice in every draw (run record Bench: the unit
-slice in the top's draw); the slice's SRAM clock branch; the planned size
-corrected from the placed cells by origin (Specification, Sizing).
+Closed in the base revision (run B): timing at both levels in both modes on extracted parasitics; electrical limits; the slice's IR, DRC apart from the M4.S.2 tool row (the V0.M1.AUX.3 markers are mended), LVS, gate simulation, equivalence, mutants and coverage; the top's DRC on all 632 windows apart from the M4.S.2 tool row (the grid's M6.W.2 and V7.M7.EN.1 are mended), LVS, grid, placement, macros, clocks, crossings, gate simulation, equivalence, mutants and coverage; flat timing across the hierarchy, scan flush and four-state runs (run A); the slice views committed and held equal to the built ones. Open and failing: the top's static IR at the slices.
 
 Open, each with its figure in `signoff/pending` or in the run records:
 
+- the top's static IR drop at the slices: 3.68% (VDD) and 3.09% (VSS)
+  against 2.5% in run B, after the via stacks at the slices' centre lines
+  were moved to the M8 strap's edge (4.23% and 3.66% before); the study
+  that had promised 0.73% left the slices' power out (run record Top: via
+  stacks at the slices' centre lines). This is a miss, not a listed row;
 - the slice's die-area goal and the 50% utilization: the frozen outline
   holds the scan netlist at 26.6%, and the 50% outline did not route with
   the planned macro row (run records Slice placement 01 to 03, Slice routing
-  study); this needs the customer;
+  study); this needs the customer, and the top's levels item stays open
+  with it;
 - M4.S.2 at the fakeram abstracts' pins, a tool row proved by the geometry
-  (run record Slice pin access at the fakeram pins);
-- two V0.M1.AUX.3 markers in the slice at router M1 pieces over cell pins,
-  new in this layout and not yet mended;
-- the top's DRC on every window, and its IR, routing and constraint checks,
-  on the release build: the sign-off run was stopped by the machine and the
-  rerun of these checks had not ended (run record Make signoff from a clean
-  checkout); the clocks check passed on the identical study layout;
-- the key inputs' window: setup +4.0 ps at SS is the top's worst path,
-  because the derates act on the whole insertion delay and the hold buffers
-  on the key inputs spend the window (run record Top closure);
-- the top's insertion delay (706 ps at SS), which the tree builder pads
-  past what the slices need (run record Clock insertion delay and skew);
+  (run record Slice pin access at the fakeram pins), at both levels;
+- the key inputs' window: setup at SS on the key inputs is the top's worst
+  path in both revisions (+13.0 ps base in run A, +3.8 ps drop), because the
+  derates act on the whole insertion delay and the hold buffers on the key
+  inputs spend the window (run record Top closure);
+- the top's insertion delay, which the tree builder pads to match the
+  slices' own trees (run record Clock insertion delay and skew);
 - two surviving top mutants that no test within the specification can see
   (run record Bench: the unit slice in the top's draw);
-- the final drop: specified, reviewed, modelled, RTL as a patch, both levels
-  built with frozen pins and macro places passing, its bench passing with
-  coverage and mutants, but its hand-off views and a `make signoff` of both
-  revisions are not yet done; release 1.0 is not made.
+- the final drop: built, its slice signed off OPEN with the base's rows,
+  frozen pins and macro places passing, its bench, coverage and mutants
+  passing, and its slice views committed; its top's whole sign-off run with
+  the moved via stacks and the slices' power in its IR check is not yet
+  made, so release 1.0 is not made.
 
 Each open item of the sign-off command stands with its figure in
 `signoff/pending`. The tools that run each step are listed in
