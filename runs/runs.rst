@@ -372,10 +372,10 @@ views and is an estimate.
    * - make signoff at ab60508 (run B), top
      - top
      - sign-off
-     - pass
+     - +6.9
      - 0.0
-     - pass
+     - +7.1
      - 0
      - M4.S.2 x348 (tool row); IR 3.68% (miss)
-     - n/a
+     - 56,617 cells
      - signoff-release

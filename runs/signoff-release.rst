@@ -95,15 +95,16 @@ Run B, commit ab60508
 ---------------------
 
 The base revision's steps of ``make signoff`` (``DROP_SIGNOFF_STEPS=``) on
-a fresh clone of ab60508. The run had not ended when this record was
-committed: the top's routing check and the own checks were still running.
+a fresh clone of ab60508. The top's sign-off run ended after this record
+was first committed; its own checks had not ended when it was last
+updated.
 
 ================  ===============================================================
 level             verdict
 ================  ===============================================================
 slice, base       SIGNOFF OPEN: 27 passed; open: drc (M4.S.2, tool row), goals
                   (die area)
-top, base         not ended: 27 checks had passed; failed: ir (VDD 3.68%, VSS 3.09%); open: drc (M4.S.2 of the slices, tool row, 348 markers); routing still running
+top, base         SIGNOFF FAIL: 26 passed; failed: ir (VDD 3.68%, VSS 3.09%); open: drc (M4.S.2 of the slices, tool row, 348 markers), levels
 ================  ===============================================================
 
 The slice's layout is the same as in run A (same inputs, same thread
@@ -112,15 +113,15 @@ count), and so are its figures. The top's:
 =====================================  ==================================
 figure                                 run B
 =====================================  ==================================
-setup, func, SS / hold, func, FF       slack check 36 of 36 pass; figures in the run's report
-hold, func, SS                         as above
-worst setup path                       as above
+setup, func, SS / hold, func, FF       +6.9 / +7.1 ps
+hold, func, SS                         +22.4 ps
+worst setup path                       key_data[154] to u_key.key[154]
 static IR drop, VDD / VSS              3.68% (25.8 mV at u_slice1) / 3.09% (21.6 mV at u_slice2), a miss
 DRC                                    M4.S.2 only, 348 markers on all 632 windows (tool row)
-power, eight slices included           read at the run's end
+power, eight slices included           569.5 mW
 flat timing, func SS setup / FF hold   not yet run
 clock latency at clk, SS / FF          not yet run
-placed cells of the top                as built: setup +2.8 ps and hold +1.9 ps in the flow after one ECO round (430 cells changed)
+placed cells of the top                56,617 (flow: setup +2.8 ps, hold +1.9 ps after one ECO round)
 =====================================  ==================================
 
 Own checks of run B: not yet run when this record was committed.
