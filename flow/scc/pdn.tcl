@@ -89,52 +89,71 @@ foreach net_name {VDD VSS} {
 }
 puts "spine straps cut back to the rows: $trimmed"
 
-# via stacks at the slices' centre lines
-# The IR analysis draws each slice's current from its M5 straps on the slice's centre line, and the
-# current runs along the 0.12 um M5 strap to the nearest via stack up to M8. The seven-row stacks stand
-# at the middle of their 1.6 um M8 strap, so the nearest cut lay 1.25 um from the line where the strap's
-# edge is 0.71 um from it, and the top read 4.23% (VDD) and 3.66% (VSS) against 2.5%. On the M8 strap
-# nearest each slice's centre line, on either side, the stack's cuts move to the strap's edge on the
-# line's side, with 11 nm of M8 beyond the last cut; the M8 of the stack stays where the strap is.
-proc stack_via {name} {
+# supply columns at the slices' centre lines
+# The IR analysis draws each slice's current from its M5 straps on the slice's centre line. Each strap
+# then carried about 2.7 mA along 0.89 um of its 0.12 um M5 (3.4 ohm) to a single-column stack of
+# seven V5, V6 and V7 cuts (about 4 ohm), and the top read 3.68% (VDD) and 3.09% (VSS) against 2.5%.
+# The M8 straps of a pair keep 1.0 um between them (M8.S.8), so no M8 of either net can lie over the
+# line. On the M8 strap nearest each slice's centre line, on either side, the stack of each slice
+# strap is replaced by a supply column: an M7 bar 0.288 um wide beside the M5 strap, from the line
+# through the M8 strap, joined to the M5 strap by pads with two columns of V5 and four of V6 at the
+# line itself and every 0.6 um from it over the M8 strap, and to M8 by four columns of V7 along the
+# strap's height. The M6 pads are 0.544 um high and the M7 bar 0.288 um wide: odd multiples of M6's and M7's
+# least width, under their 0.64 um maximum (M6.W.2, M6.W.3, M7.W.2, M7.W.3). V6 and V7 keep 11 nm of
+# M6 and M7 on two opposite sides (V6.M6.EN.1, V7.M7.EN.1) and 46 nm between cuts; V5 keeps 18 nm of
+# M5 on the strap's sides and 36 nm between its columns (V5.M5.EN.1, V5.S.1-2-3).
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} { return [expr {round($value * $::dbu)}] }
+set m5 [[ord::get_db_tech] findLayer M5]
+set m6 [[ord::get_db_tech] findLayer M6]
+set m7 [[ord::get_db_tech] findLayer M7]
+set m8 [[ord::get_db_tech] findLayer M8]
+set v5 [[ord::get_db_tech] findLayer V5]
+set v6 [[ord::get_db_tech] findLayer V6]
+set v7 [[ord::get_db_tech] findLayer V7]
+set bar_width [um 0.288]
+set pad_half [um 0.272]
+set cut_pitch [um 0.078]
+set m8_margin [um 0.011]
+# M6 pads of the two nets at the line keep M6's 40 nm horizontal spacing (M6.S.2), with 8 nm to spare
+set net_gap [um 0.048]
+
+# a block via of cut columns and rows, its origin at (0, 0)
+proc column_via {name bottom cut top columns cut_w rows cut_h bottom_box top_box} {
   set via [[block] findVia $name]
-  if {$via eq "NULL"} { fail "grid: no via $name" }
+  if {$via ne "NULL"} { return $via }
+  set via [odb::dbVia_create [block] $name]
+  odb::dbBox_create $via $bottom {*}$bottom_box
+  odb::dbBox_create $via $top {*}$top_box
+  foreach cx $columns {
+    foreach cy $rows {
+      odb::dbBox_create $via $cut [expr {$cx - $cut_w / 2}] [expr {$cy - $cut_h / 2}] \
+        [expr {$cx + $cut_w / 2}] [expr {$cy + $cut_h / 2}]
+    }
+  }
   return $via
 }
-
-# The stack's vias are placed at the moved point, the M7 to M8 via as a copy, drawn as boxes, whose
-# M8 box stays where the strap is. OpenROAD's grid checker joins a via to the metal under its origin,
-# so a via whose cuts stood off its origin was read as unconnected.
-proc shifted_top_via {via shift} {
-  set name [format "%s_m8%s%d" [$via getName] [expr {$shift < 0 ? "p" : "m"}] [expr {abs($shift)}]]
-  set copy [[block] findVia $name]
-  if {$copy ne "NULL"} { return $copy }
-  set top [$via getTopLayer]
-  set copy [odb::dbVia_create [block] $name]
-  foreach box [$via getBoxes] {
-    set layer [$box getTechLayer]
-    set dy [expr {$layer eq $top ? -$shift : 0}]
-    odb::dbBox_create $copy $layer [$box xMin] [expr {[$box yMin] + $dy}] [$box xMax] [expr {[$box yMax] + $dy}]
-  }
-  return $copy
+proc centred_rows {count pitch} {
+  set offsets {}
+  for {set k 0} {$k < $count} {incr k} { lappend offsets [expr {round(($k - ($count - 1) / 2.0) * $pitch)}] }
+  return $offsets
 }
 
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set m8 [[ord::get_db_tech] findLayer M8]
-set cut_half [expr {round(0.25 * $dbu)}]
-set m8_cut_margin [expr {round(0.011 * $dbu)}]
 set slice_lines {}
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] getName] ne "scc_slice"} continue
   set box [$inst getBBox]
   lappend slice_lines [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-if {![llength $slice_lines]} { fail "grid: no slice to shift the via stacks at" }
+if {![llength $slice_lines]} { fail "grid: no slice to build the supply columns at" }
 
-set shifted 0
+# The slice's VDD and VSS straps come in pairs 0.192 um apart, so each column grows away from the
+# other net's strap: its bar ends 24 nm short of the middle between the two straps.
+set builds {}
+set stack_x [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
   foreach swire [[[block] findNet $net_name] getSWires] {
-    # M8 straps, and the vias of each stack by their common origin
+    # M8 straps, the vias of each stack by their common origin,
     # and the M6 and M7 patches that join a stack's pads, by their centre
     set straps {}
     set stacks [dict create]
@@ -148,11 +167,11 @@ foreach net_name {VDD VSS} {
         dict lappend patches [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $box
       }
     }
-    set moves {}
     dict for {point parts} $stacks {
       lassign $point x y
       set names [lmap part $parts { expr {[$part getBlockVia] eq "NULL" ? "" : [[$part getBlockVia] getName]} }]
       if {![llength [lsearch -all -inline $names via7_8_*]]} continue
+      dict lappend stack_x $net_name $x
       foreach line $slice_lines {
         lassign $line x0 x1 line_y
         if {$x < $x0 || $x > $x1} continue
@@ -173,33 +192,74 @@ foreach net_name {VDD VSS} {
           }
         }
         if {$nearer} continue
-        set shift [expr {$side > 0 ? $high - $m8_cut_margin - $cut_half - $y : $low + $m8_cut_margin + $cut_half - $y}]
-        lappend moves [list $x $y $shift $parts]
+        set stack_patches [expr {[dict exists $patches [list $x $y]] ? [dict get $patches [list $x $y]] : {}}]
+        lappend builds [list $net_name $swire $x $y $line_y $side $low $high $parts $stack_patches]
       }
-    }
-    foreach move $moves {
-      lassign $move x y shift parts
-      if {[llength $parts] != 3} { fail "grid: [llength $parts] vias in the stack at $x $y" }
-      foreach part $parts {
-        set via [$part getBlockVia]
-        if {$via eq "NULL"} { fail "grid: the stack at $x $y holds a technology via" }
-        if {[[$via getTopLayer] getName] eq "M8"} { set via [shifted_top_via $via $shift] }
-        set shape [$part getWireShapeType]
-        odb::dbSBox_destroy $part
-        odb::dbSBox_create $swire $via $x [expr {$y + $shift}] $shape
-      }
-      if {[dict exists $patches [list $x $y]]} {
-        foreach patch [dict get $patches [list $x $y]] {
-          set layer [$patch getTechLayer]
-          set shape [$patch getWireShapeType]
-          lassign [list [$patch xMin] [$patch yMin] [$patch xMax] [$patch yMax]] px0 py0 px1 py1
-          odb::dbSBox_destroy $patch
-          odb::dbSBox_create $swire $layer $px0 [expr {$py0 + $shift}] $px1 [expr {$py1 + $shift}] $shape
-        }
-      }
-      incr shifted
     }
   }
 }
-puts "via stacks moved to the strap edge at the slices' centre lines: $shifted"
-if {!$shifted} { fail "grid: no via stack moved at the slices' centre lines" }
+
+set columns 0
+foreach build $builds {
+  lassign $build net_name swire x y line_y side low high parts stack_patches
+  if {[llength $parts] != 3} { fail "grid: [llength $parts] vias in the stack at $x $y" }
+  # the other net's strap of the pair
+  set other_net [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+  set partner {}
+  foreach other_x [dict get $stack_x $other_net] {
+    if {abs($other_x - $x) <= [um 0.3]} { lappend partner $other_x }
+  }
+  if {[llength [lsort -unique $partner]] != 1} { fail "grid: no single $other_net strap beside the $net_name strap at $x" }
+  set partner [lindex $partner 0]
+  set toward [expr {$partner > $x ? 1 : -1}]
+  set near_edge [expr {($x + $partner) / 2 - $toward * $net_gap / 2}]
+  set far_edge [expr {$near_edge - $toward * $bar_width}]
+  set bar_x0 [expr {min($near_edge, $far_edge)}]
+  set bar_x1 [expr {max($near_edge, $far_edge)}]
+  set bar_x [expr {($bar_x0 + $bar_x1) / 2}]
+  set half [expr {$bar_width / 2}]
+  foreach part $parts { odb::dbSBox_destroy $part }
+  foreach patch $stack_patches { odb::dbSBox_destroy $patch }
+
+  # vias: V5 at the strap, its M6 pad over the bar; V6 and V7 centred on the bar
+  set pad_box [list -$half -$pad_half $half $pad_half]
+  set offset [expr {$bar_x - $x}]
+  set via_v5 [column_via scc_column_v5_[expr {$offset < 0 ? "m" : "p"}][expr {abs($offset)}] $m5 $v5 $m6 \
+    [list [um -0.030] [um 0.030]] [um 0.024] [centred_rows 7 $cut_pitch] [um 0.032] \
+    [list [um -0.060] -$pad_half [um 0.060] $pad_half] \
+    [list [expr {$offset - $half}] -$pad_half [expr {$offset + $half}] $pad_half]]
+  set via_v6 [column_via scc_column_v6 $m6 $v6 $m7 [centred_rows 4 $cut_pitch] [um 0.032] \
+    [centred_rows 7 $cut_pitch] [um 0.032] $pad_box $pad_box]
+  set v7_rows 4
+  set v7_half [expr {($v7_rows - 1) * $cut_pitch / 2 + [um 0.016] + $m8_margin}]
+  set v7_box [list -$half -$v7_half $half $v7_half]
+  set via_v7 [column_via scc_column_v7 $m7 $v7 $m8 [centred_rows 4 $cut_pitch] [um 0.032] \
+    [centred_rows $v7_rows $cut_pitch] [um 0.032] $v7_box $v7_box]
+
+  # pads at the line and every 0.6 um from it into the M8 strap, up to its far edge
+  set pads [list $line_y]
+  set pad_y [expr {$line_y - $side * [um 0.6]}]
+  while {$side > 0 ? $pad_y - $pad_half >= $low : $pad_y + $pad_half <= $high} {
+    lappend pads $pad_y
+    set pad_y [expr {$pad_y - $side * [um 0.6]}]
+  }
+  if {[llength $pads] < 3} { fail "grid: [llength $pads] pads in the supply column at $x $line_y" }
+  foreach pad_y $pads {
+    odb::dbSBox_create $swire $via_v5 $x $pad_y STRIPE
+    odb::dbSBox_create $swire $via_v6 $bar_x $pad_y STRIPE
+  }
+  # the M7 bar from beyond the line's pad to the strap's far edge
+  set bar_low [expr {$side > 0 ? $low : $line_y - $pad_half}]
+  set bar_high [expr {$side > 0 ? $line_y + $pad_half : $high}]
+  odb::dbSBox_create $swire $m7 $bar_x0 $bar_low $bar_x1 $bar_high STRIPE
+  # V7 in groups of rows over the strap's height, each group a via of its own
+  set first [expr {$low + $m8_margin + [um 0.016]}]
+  set rows [expr {int(($high - $low - 2 * $m8_margin - [um 0.032]) / $cut_pitch) + 1}]
+  for {set row 0} {$row + $v7_rows <= $rows} {incr row $v7_rows} {
+    set centre [expr {$first + round(($row + ($v7_rows - 1) / 2.0) * $cut_pitch)}]
+    odb::dbSBox_create $swire $via_v7 $bar_x $centre STRIPE
+  }
+  incr columns
+}
+puts "supply columns at the slices' centre lines: $columns"
+if {!$columns} { fail "grid: no supply column at the slices' centre lines" }
