@@ -97,11 +97,12 @@ puts "spine straps cut back to the rows: $trimmed"
 # line. On the M8 strap nearest each slice's centre line, on either side, the stack of each slice
 # strap is replaced by a supply column: an M7 bar 0.288 um wide beside the M5 strap, from the line
 # through the M8 strap, joined to the M5 strap by pads with two columns of V5 and four of V6 at the
-# line itself and every 0.6 um from it over the M8 strap, and to M8 by four columns of V7 along the
+# line itself and every 0.624 um from it over the M8 strap, and to M8 by four columns of V7 along the
 # strap's height. The M6 pads are 0.544 um high and the M7 bar 0.288 um wide: odd multiples of M6's and M7's
 # least width, under their 0.64 um maximum (M6.W.2, M6.W.3, M7.W.2, M7.W.3). V6 and V7 keep 11 nm of
 # M6 and M7 on two opposite sides (V6.M6.EN.1, V7.M7.EN.1) and 46 nm between cuts; V5 keeps 18 nm of
-# M5 on the strap's sides and 36 nm between its columns (V5.M5.EN.1, V5.S.1-2-3).
+# M5 on the strap's sides and 36 nm between its columns (V5.M5.EN.1, V5.S.1-2-3). Both widths are in
+# the technology LEF's width tables of M6 and M7.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { return [expr {round($value * $::dbu)}] }
 set m5 [[ord::get_db_tech] findLayer M5]
@@ -115,8 +116,11 @@ set bar_width [um 0.288]
 set pad_half [um 0.272]
 set cut_pitch [um 0.078]
 set m8_margin [um 0.011]
-# M6 pads of the two nets at the line keep M6's 40 nm horizontal spacing (M6.S.2), with 8 nm to spare
-set net_gap [um 0.048]
+# The technology LEF asks 72 nm of M6 and M7 beside a shape wider than 32 nm, which the router holds
+# the grid to as well: the pads follow each other at 0.624 um, and the two nets' pads and bars at the
+# line keep 80 nm between them.
+set pad_pitch [um 0.624]
+set net_gap [um 0.080]
 
 # a block via of cut columns and rows, its origin at (0, 0)
 proc column_via {name bottom cut top columns cut_w rows cut_h bottom_box top_box} {
@@ -148,7 +152,7 @@ foreach inst [[block] getInsts] {
 if {![llength $slice_lines]} { fail "grid: no slice to build the supply columns at" }
 
 # The slice's VDD and VSS straps come in pairs 0.192 um apart, so each column grows away from the
-# other net's strap: its bar ends 24 nm short of the middle between the two straps.
+# other net's strap: its bar ends 40 nm short of the middle between the two straps.
 set builds {}
 set stack_x [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
@@ -236,12 +240,12 @@ foreach build $builds {
   set via_v7 [column_via scc_column_v7 $m7 $v7 $m8 [centred_rows 4 $cut_pitch] [um 0.032] \
     [centred_rows $v7_rows $cut_pitch] [um 0.032] $v7_box $v7_box]
 
-  # pads at the line and every 0.6 um from it into the M8 strap, up to its far edge
+  # pads at the line and every 0.624 um from it into the M8 strap, up to its far edge
   set pads [list $line_y]
-  set pad_y [expr {$line_y - $side * [um 0.6]}]
+  set pad_y [expr {$line_y - $side * $pad_pitch}]
   while {$side > 0 ? $pad_y - $pad_half >= $low : $pad_y + $pad_half <= $high} {
     lappend pads $pad_y
-    set pad_y [expr {$pad_y - $side * [um 0.6]}]
+    set pad_y [expr {$pad_y - $side * $pad_pitch}]
   }
   if {[llength $pads] < 3} { fail "grid: [llength $pads] pads in the supply column at $x $line_y" }
   foreach pad_y $pads {
