@@ -62,27 +62,27 @@ arrival (see Interface, Port timing).
      - drop, SS
      - drop, FF
    * - ``clk``, the top's registers
-     - 576.4 / 590.7 / 619.6
-     - 349.5 / 365.2 / 377.9
-     - 591.8 / 608.3 / 631.6
-     - 361.0 / 378.2 / 392.0
+     - 597.3 / 612.9 / 629.2
+     - 365.9 / 380.0 / 392.6
+     - 580.4 / 599.7 / 624.1
+     - 358.1 / 370.4 / 382.8
    * - ``clk``, the slices' registers (slice pin and the slice's view)
-     - 584.1 / 594.6 / 606.9
-     - 364.8 / 371.4 / 379.0
-     - 609.1 / 618.1 / 633.9
-     - 377.7 / 385.5 / 398.2
+     - 600.1 / 610.9 / 622.6
+     - 377.1 / 383.8 / 389.9
+     - 606.0 / 613.0 / 620.0
+     - 379.1 / 381.3 / 385.0
    * - ``apb_pclk``, registers
-     - 231.5 / 240.3 / 250.9
-     - 135.0 / 140.6 / 149.2
-     - 209.2 / 221.4 / 234.1
-     - 122.4 / 132.2 / 139.3
+     - 253.2 / 258.5 / 268.3
+     - 146.3 / 151.3 / 157.7
+     - 208.0 / 221.0 / 227.7
+     - 122.1 / 131.6 / 136.6
 
 The figures are measured by ``make clock-latency`` on the extracted
-parasitics of the layouts that ``make signoff`` built at commit 8f370b1
-(run record Make signoff from a clean checkout, run A), for both revisions. The chip must expect the
-registers of the block to see the ``clk`` edge about 591 ps after the
-pin at SS and 365 ps after it at FF in the base revision, and about
-608 ps and 378 ps in the final drop. They change with any rebuild, and each
+parasitics of the layouts that ``make signoff`` built at commit 3946dff
+(run record Make signoff from a clean checkout, run C), for both revisions.
+The chip must expect the registers of the block to see the ``clk`` edge
+about 613 ps after the pin at SS and 380 ps after it at FF in the base
+revision, and about 600 ps and 370 ps in the final drop. They change with any rebuild, and each
 revision's timing views state its own.
 
 Resets
@@ -139,11 +139,13 @@ M9 repeats each rail every 5.6 um. On M8 a VDD and a VSS strap form a pair
 a slice row. The analysis draws a slice's current from its M5 straps along
 that line, and the thin M5 straps between the line and the nearest M8
 crossing of a rail otherwise dominate the drop at the slices. On the M8
-strap nearest each slice's centre line, the via stacks down to the slices'
-M5 straps stand at the strap's edge on the line's side, which shortens that
-M5 path from 1.43 to 0.89 um; the top's static IR drop still misses its
-2.5% share at the slices (run record Top: via stacks at the slices' centre
-lines), so the grid over the slices is not final.
+strap nearest each slice's centre line, each slice strap therefore meets M8
+through a supply column: an M7 bar beside the strap from the line through
+the M8 strap, joined to the strap by V5 and V6 pads at the line and every
+0.624 um over the M8 strap, and to M8 by V7 along the strap's height (run
+record Top: supply columns at the slices' centre lines). A slice abstract
+that moves its supply straps, or a top grid without these columns, must be
+analysed again.
 
 For IR each 256x128 macro is taken as 6 mW and each 256x64 or 64x256 macro as
 4 mW, all read every cycle. This gives 40 mW a slice and 320 mW at N = 8
@@ -160,17 +162,17 @@ characterized, so the IR results are estimates.
      - 69.1 mW, of which 66.9 mW in the SRAM macros
      - 69.4 mW
    * - power of the block, eight slices included
-     - 569.2 mW (run A)
-     - not yet judged with the slices counted
+     - 569.2 mW
+     - 573.4 mW
    * - static IR drop in a slice, of its 0.5% share
      - 0.22%
      - 0.22%
    * - static IR drop at the top, of its 2.5% share
-     - 3.68% VDD, 3.09% VSS (run B, a miss)
-     - not yet judged with the slices counted
+     - 1.81% VDD, 1.26% VSS
+     - 1.82% VDD, 1.27% VSS
 
-The figures come from run A of run record Make signoff from a clean
-checkout, and the base top's IR drop from its run B.
+The figures come from run C of run record Make signoff from a clean
+checkout (commit 3946dff).
 
 Hand-off views
 --------------

@@ -406,9 +406,9 @@ Sizing
 
 The plan's estimates were 21,000 cells a slice and 15,000 for the logic of
 the top, 183,000 placed cells at N = 8. The layouts that ``make signoff``
-built at commit 8f370b1 hold 27,729 logic cells a slice and 57,052 at the
-top, so the planned size is corrected to about 279,000 placed cells (8 x
-27,729 + 57,052 = 278,884). Counted as sign-off counts them, the synthesized
+built at commit 3946dff hold 27,729 logic cells a slice and 56,439 at the
+top, so the planned size is corrected to about 278,000 placed cells (8 x
+27,729 + 56,439 = 278,271). Counted as sign-off counts them, the synthesized
 logic of all levels is 182,540 cells (8 x 19,967 + 22,804). N stays at 8,
 because the requirements name eight slices, eight candidates and 72 macros,
 so the estimate is corrected and not the design.
@@ -421,32 +421,32 @@ so the estimate is corrected and not the design.
      - Top
    * - synthesis, scan flops included
      - 19,907
-     - 22,396
+     - 22,286
    * - port buffers
      - 990
      - 1,072
    * - slew, capacitance and length repair
      - 62
-     - 16,109
+     - 16,370
    * - other repair buffers and rebuilt logic
      - 873
-     - 10,852
+     - 10,836
    * - hold buffers
      - 5,565
-     - 5,797
+     - 5,054
    * - clock tree
      - 332
-     - 826
+     - 821
    * - logic cells
      - 27,729
-     - 57,052
+     - 56,439
 
 The slice's hold buffers stand mostly at its 1,364 macro inputs, where the
 typical-view models need about 50 ps of hold at every corner (an estimate).
 The top's repair buffers stand mostly on the merge tree and on the broadcast
 of the key and commands to the slices, which span the spine. Taps and fill
 are not counted. The counts come from ``make cell-origin`` in that run (run
-records Make signoff from a clean checkout, run A, and Sizing and the number
+records Make signoff from a clean checkout, run C, and Sizing and the number
 of slices). The top's hold buffers fell from 10,022 to 5,797 between the
 layouts at f7b94ff and 8f370b1, whose only change to the slice was the ECO
 stage's contact round; the cause of that difference was not studied.

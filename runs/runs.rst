@@ -28,7 +28,7 @@ views and is an estimate.
      - 45,186
      - not routed
      - 2,983
-     - slice-place-01
+     - Slice placement 01: planned floorplan
    * - slice placement 02
      - slice
      - global route
@@ -38,7 +38,7 @@ views and is an estimate.
      - 20,784
      - not routed
      - 2,983
-     - slice-place-02
+     - Slice placement 02: candidate pins beneath the templates
    * - outline 165.24 x 110.16
      - slice
      - global route
@@ -48,7 +48,7 @@ views and is an estimate.
      - 7,272
      - not routed
      - 2,983
-     - slice-place-02
+     - Slice placement 02: candidate pins beneath the templates
    * - outline 173.34 x 115.56
      - slice
      - global route
@@ -58,7 +58,7 @@ views and is an estimate.
      - 2,673
      - not routed
      - 2,983
-     - slice-place-02
+     - Slice placement 02: candidate pins beneath the templates
    * - outline 181.44 x 120.96
      - slice
      - global route
@@ -68,7 +68,7 @@ views and is an estimate.
      - 538
      - not routed
      - 2,983
-     - slice-place-02
+     - Slice placement 02: candidate pins beneath the templates
    * - slice placement 03
      - slice
      - global route
@@ -78,7 +78,7 @@ views and is an estimate.
      - 10,127
      - not routed
      - 2,983
-     - slice-place-03
+     - Slice placement 03: macros paired by codeword
    * - slice routing study, 178.2 x 118.8
      - slice
      - final, extracted
@@ -88,7 +88,7 @@ views and is an estimate.
      - 0
      - 20
      - 24,862 cells, 34.7%
-     - slice-route-study
+     - Slice routing study: fences and the smallest routable outline
    * - default flow, required outline
      - slice
      - global route
@@ -98,7 +98,7 @@ views and is an estimate.
      - 17,600
      - not routed
      - 2,983
-     - slice-route-study
+     - Slice routing study: fences and the smallest routable outline
    * - top placement, stand-in slice view
      - top
      - global route
@@ -108,7 +108,7 @@ views and is an estimate.
      - 0
      - not routed
      - 3,965 (synthesis)
-     - top-place-01
+     - Top placement 01: stand-in slice view
    * - top placement, real slice views
      - top
      - global route
@@ -118,7 +118,7 @@ views and is an estimate.
      - 0
      - not routed
      - 3,965 (synthesis)
-     - top-place-02
+     - Top placement 02: real slice views
    * - top placement 03, real slice views
      - top
      - global route
@@ -128,7 +128,7 @@ views and is an estimate.
      - 0
      - not routed
      - 6,132 (placed)
-     - top-place-03
+     - Top placement 03: scan pipeline, early final select, registered count enables
    * - slice sign-off, study outline
      - slice
      - sign-off
@@ -138,7 +138,7 @@ views and is an estimate.
      - 0
      - 20 router, 64 M4.S.2
      - 3,561
-     - slice-signoff-study
+     - Slice sign-off run on the routing study
    * - frozen outline run 1, 178.2 x 118.8
      - slice
      - global route
@@ -148,7 +148,7 @@ views and is an estimate.
      - 62
      - not routed
      - 2,954 (scan netlist)
-     - slice-frozen-outline
+     - Slice at the frozen outline
    * - frozen outline run 4, 181.44 x 120.96
      - slice
      - detailed route, stopped
@@ -158,7 +158,7 @@ views and is an estimate.
      - 46
      - 19,528 after 5 iterations
      - 2,954 (scan netlist)
-     - slice-frozen-outline
+     - Slice at the frozen outline
    * - frozen outline run 5, 187.92 x 125.28
      - slice
      - extracted after routing
@@ -168,7 +168,7 @@ views and is an estimate.
      - 0
      - 120 router
      - 2,954 (scan netlist)
-     - slice-frozen-outline
+     - Slice at the frozen outline
    * - frozen outline run 15, per-way copies
      - slice
      - final, extracted
@@ -178,7 +178,7 @@ views and is an estimate.
      - 0
      - 0 router
      - 4,226, 29,185 cells, 33.6%
-     - slice-frozen-outline
+     - Slice at the frozen outline
    * - slice sign-off, frozen outline
      - slice
      - sign-off
@@ -188,7 +188,7 @@ views and is an estimate.
      - 0
      - 0 router, 88 M4.S.2
      - 4,226
-     - signoff-frozen
+     - Sign-off runs at the frozen outline
    * - top run 4, frozen slice (study build)
      - top
      - final, extracted
@@ -198,7 +198,7 @@ views and is an estimate.
      - 0
      - 0 router
      - 60,477 cells
-     - top-route
+     - Top clock tree, routing and GDS
    * - top run 5, frozen slice (default build)
      - top
      - final, extracted
@@ -208,7 +208,7 @@ views and is an estimate.
      - 0
      - 0 router
      - 7,918, 59,535 cells
-     - top-route
+     - Top clock tree, routing and GDS
    * - flat timing, final layouts
      - both
      - flat, extracted
@@ -218,7 +218,7 @@ views and is an estimate.
      - n/a
      - n/a
      - n/a
-     - flat-timing
+     - Flat timing across the hierarchy
    * - slice run 16, ECO resize rounds
      - slice
      - final, extracted
@@ -228,7 +228,7 @@ views and is an estimate.
      - 0
      - 0 router
      - 29,185 cells
-     - slice-frozen-outline
+     - Slice at the frozen outline
    * - study top, paired M8 grid and ECO stage
      - top
      - final, extracted
@@ -238,7 +238,7 @@ views and is an estimate.
      - 0
      - 0 router
      - not read
-     - top-eco-grid
+     - Top ECO stage and the grid over the slices
    * - top run 6, committed flow
      - top
      - final, extracted
@@ -248,7 +248,7 @@ views and is an estimate.
      - 0
      - 0 router
      - 8,173, 62,245 cells
-     - top-eco-grid
+     - Top ECO stage and the grid over the slices
    * - flat timing, slice run 16 and top run 6
      - both
      - flat, extracted
@@ -258,7 +258,7 @@ views and is an estimate.
      - n/a
      - n/a
      - n/a
-     - flat-timing
+     - Flat timing across the hierarchy
    * - slice run 17, SRAM clock branch
      - slice
      - final, extracted
@@ -268,7 +268,7 @@ views and is an estimate.
      - 0
      - 0 router
      - 27,729 cells
-     - clock-latency
+     - Clock insertion delay and skew
    * - top build A, via arrays and repair fences
      - top
      - final, extracted
@@ -278,7 +278,7 @@ views and is an estimate.
      - 0
      - 0 router
      - not read
-     - top-closure
+     - Top closure: via arrays, repair fences and the key inputs
    * - top build D, slice run 17
      - top
      - final, extracted
@@ -288,7 +288,7 @@ views and is an estimate.
      - 0
      - 0 router
      - not read
-     - top-closure
+     - Top closure: via arrays, repair fences and the key inputs
    * - slice DRC, current flow
      - slice
      - sign-off drc
@@ -298,7 +298,7 @@ views and is an estimate.
      - n/a
      - 88 M4.S.2 (tool row)
      - n/a
-     - slice-pin-access
+     - Slice pin access at the fakeram pins
    * - make signoff at f7b94ff, slice
      - slice
      - sign-off
@@ -308,7 +308,7 @@ views and is an estimate.
      - 0
      - V0.M1.AUX.3 x2, M4.S.2 x88 (tool row)
      - 4,106.1 um2
-     - signoff-f7b94ff
+     - Make signoff at f7b94ff
    * - make signoff at f7b94ff, top
      - top
      - sign-off
@@ -318,7 +318,7 @@ views and is an estimate.
      - 0
      - see record
      - 62,321 cells
-     - signoff-f7b94ff
+     - Make signoff at f7b94ff
    * - slice contact round on the release build
      - slice
      - ECO, sign-off drc
@@ -328,7 +328,7 @@ views and is an estimate.
      - 0
      - M4.S.2 x88 (tool row)
      - n/a
-     - slice-contacts
+     - Slice: router M1 over the cells' contacts
    * - make signoff at 8f370b1 (run A), top
      - top
      - sign-off
@@ -338,7 +338,7 @@ views and is an estimate.
      - 0
      - M4.S.2 x330 (tool row); IR 4.23% (miss)
      - 57,052 cells
-     - signoff-release
+     - Make signoff from a clean checkout
    * - via stacks moved, IR study on run A's layout
      - top
      - sign-off ir
@@ -348,7 +348,7 @@ views and is an estimate.
      - n/a
      - IR 0.73% VDD, 0.94% VSS
      - n/a
-     - top-ir-stacks
+     - Top: via stacks at the slices' centre lines
    * - make signoff at 8f370b1 (run A), drop slice
      - slice
      - sign-off
@@ -358,7 +358,7 @@ views and is an estimate.
      - 0
      - M4.S.2 (tool row)
      - 28,229 cells
-     - signoff-release
+     - Make signoff from a clean checkout
    * - make signoff at 8f370b1 (run A), drop top
      - top
      - sign-off
@@ -368,7 +368,7 @@ views and is an estimate.
      - 0
      - M4.S.2 (tool row); levels miss
      - 58,845 cells
-     - signoff-release
+     - Make signoff from a clean checkout
    * - make signoff at ab60508 (run B), top
      - top
      - sign-off
@@ -378,4 +378,54 @@ views and is an estimate.
      - 0
      - M4.S.2 x348 (tool row); IR 3.68% (miss)
      - 56,617 cells
-     - signoff-release
+     - Make signoff from a clean checkout
+   * - supply columns, top study at 3946dff
+     - top
+     - sign-off ir, grid
+     - +19.4 (flow)
+     - n/a
+     - +6.1 (flow)
+     - 0
+     - router clean; IR 1.81% VDD, 1.26% VSS
+     - 56,439 cells
+     - Top: supply columns at the slices' centre lines
+   * - make signoff at 3946dff (run C), slice
+     - slice
+     - sign-off
+     - +97.9
+     - 0.0
+     - +6.9
+     - 0
+     - M4.S.2 x88 (tool row)
+     - 27,729 cells
+     - Make signoff from a clean checkout
+   * - make signoff at 3946dff (run C), top
+     - top
+     - sign-off
+     - +12.6
+     - 0.0
+     - +5.0
+     - 0
+     - M4.S.2 x330 (tool row); IR 1.81%
+     - 56,439 cells
+     - Make signoff from a clean checkout
+   * - make signoff at 3946dff (run C), drop slice
+     - slice
+     - sign-off
+     - +60.5
+     - 0.0
+     - +7.1
+     - 0
+     - M4.S.2 x72 (tool row)
+     - 28,229 cells
+     - Make signoff from a clean checkout
+   * - make signoff at 3946dff (run C), drop top
+     - top
+     - sign-off
+     - +6.9
+     - 0.0
+     - +4.0
+     - 0
+     - M4.S.2 x348 (tool row); IR 1.82%
+     - 57,973 cells
+     - Make signoff from a clean checkout

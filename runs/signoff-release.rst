@@ -1,16 +1,125 @@
 Make signoff from a clean checkout
 ==================================
 
-Two runs of ``make signoff`` on fresh clones, each with ``build/`` linked to
-an empty folder, four layout threads and ``SIGNOFF_JOBS=8``, with no other
+Three runs of ``make signoff`` on fresh clones, each with ``build/`` linked
+to an empty folder, four layout threads and ``SIGNOFF_JOBS=8``, with no other
 sign-off run of a top beside them.
 
+- Run C, commit 3946dff, the release run: the whole target, both revisions,
+  11,190 s (3 h 6 min). It is the run behind the README's figures and
+  release 1.0.
 - Run A, commit 8f370b1: the whole target, both revisions, 11,595 s.
 - Run B, commit ab60508, which moves the top grid's via stacks at the slices'
   centre lines (run record Top: via stacks at the slices' centre lines): the
   base revision's steps alone, ``make signoff SIGNOFF_JOBS=8
   DROP_SIGNOFF_STEPS=``, because a second run of both revisions would not
   have ended within the session.
+
+Run C, commit 3946dff (release 1.0)
+-----------------------------------
+
+Commit 3946dff replaces the top grid's stacks under the slices' centre
+lines by supply columns (run record Top: supply columns at the slices'
+centre lines). Beside the run, the drop's slice and top layouts were built
+ahead in the same clone (``make drop-gds-slice drop-views-built``, then
+``make drop-gds-top`` once the base floorplan existed), so the run's drop
+build steps found them current; ``make handoff`` and ``make drop-handoff``
+were run in the same clone after the layouts were built and wrote 14 views
+each. Release 1.0 is tagged ``v1.0`` on the commit that records this run; it
+changes only the README, ``doc/``, ``runs/`` and the layout pictures, and
+``runs/signoff.csv`` holds the run's own rows.
+
+Verdicts (last lines of the four sign-off reports)::
+
+  SIGNOFF OPEN scc_slice (not signed off): 27 passed; open: drc, goals; not applicable: frozen, antenna, levels, faults, record
+  SIGNOFF OPEN scc (not signed off): 27 passed; open: drc, levels; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF OPEN scc_slice-drop (not signed off): 27 passed; open: drc, goals; not applicable: lock, antenna, levels, faults, record
+  SIGNOFF OPEN scc-drop (not signed off): 27 passed; open: drc, levels; not applicable: lock, antenna, rebuilt, faults, record
+
+Every open item is a listed row of ``signoff/pending`` or follows from one:
+drc is M4.S.2 at the fakeram abstracts' pins (slices 88 and 72 markers on
+50 of their 247 windows, tops 330 and 348 on all 632 windows, all inside the
+slice instances; a tool row), goals is the slice's die area (23,543 um2
+against 17,500), and each top's levels item is open because its slice's run
+is open. The drop's runs print lock as not applicable because they run in
+the drop's copy of the repository, beside which no lock folder lies; the
+drop's configurations include the same locked limits files, and the base
+runs' lock check compares them and passes.
+
+Excerpts of the base top's report::
+
+  PASS  ir           2 of 2 items passed, 1092 s
+  PASS  lvs          7 of 7 items passed, 705 s
+  PASS  routing      6 of 6 items passed, 1338 s
+  PASS  mutants      2 of 2 items passed, 1641 s
+  OPEN  drc          3 of 4 items passed, 3018 s
+          fail rule/M4.S.2: 330 of 'Min. horizontal spacing between M4 : 40nm' [...] [open: tool: ...]
+          note: the deck ran on 632 of the die's 3160 windows; --seed draws others
+  OPEN  levels       0 of 1 items passed, 0 s
+  pass drop/VDD : 1.8081 % (at most 2.5), 12.7 mV at u_slice1 (93.18, 62.64)
+  pass drop/VSS : 1.2634 % (at most 2.5), 8.84 mV at u_slice2 (293.196, 331.014)
+
+Figures of the four runs (sign-off's slack, power, IR and size checks;
+slack in ps, func mode):
+
+================================  ============  ============  ============  ============
+figure                            slice, base   top, base     slice, drop   top, drop
+================================  ============  ============  ============  ============
+setup, SS                         +97.9         +12.6         +60.5         +6.9
+hold, FF                          +6.9          +5.0          +7.1          +4.0
+hold, SS                          +18.2         +22.3         +17.4         +18.8
+worst setup path                  scan_en to a  key_data[101] scan_en to a  key_data[43]
+                                  clock gate    to u_key.key  clock gate    to u_key.key
+power, bench workload             69.1 mW       569.2 mW      69.4 mW       573.4 mW
+static IR, VDD / VSS              0.22/0.22%    1.81/1.26%    0.22/0.22%    1.82/1.27%
+placed logic cells                27,729        56,439        28,229        57,973
+synthesized logic cells           19,967        22,804        20,722        23,113
+bench, gate simulation            15, 24 of 24  16, 24 of 24  15, 24 of 24  16, 24 of 24
+coverage, lines / branches        100 / 100%    100 / 99.4%   100 / 100%    100 / 99.5%
+mutants, all / control            30/30, 20/20  30/30, 18/20  30/30, 20/20  30/30, 18/20
+================================  ============  ============  ============  ============
+
+Own checks of run C: every step passed except ``outline-utilization-slice``
+(26.59% against 49 to 51%, listed). The sign-off steps end as FAIL in the
+step table because only SIGNOFF PASS passes a step there; their verdicts
+are the OPEN lines above. Flat timing across the hierarchy (``make
+flat-timing`` and the drop's, slack in ps):
+
+==============  ============  ============  ============  ============
+revision        func SS       func FF       shift SS      shift FF
+                setup/hold    setup/hold    setup/hold    setup/hold
+==============  ============  ============  ============  ============
+base            +23.4/+18.5   +149.3/+4.1   +154.3/+18.5  +439.3/+4.1
+drop            +18.3/+14.9   +137.8/+5.0   +161.2/+14.9  +449.4/+5.0
+==============  ============  ============  ============  ============
+
+SLVT share: base slice 1.19%, top 13.21%; drop slice 1.97%, top 9.19% (at
+most 28%). Floorplan and macro-place checks of both revisions pass; the
+drop holds every slice and SRAM macro in its base place. Clock latency at
+``clk`` (``make clock-latency``, mean over the top's registers): base
+612.9 ps (SS) and 380.0 ps (FF), drop 599.7 ps and 370.4 ps.
+
+Step times of run C (s): gds-slice 269, gds-top 667, slice sign-off 655,
+top sign-off 3,023, base own checks about 290, drop slice sign-off 690,
+drop top sign-off 5,085 (beside the drop's layouts built ahead and two
+hand-off runs), drop own checks about 500.
+
+Listed misses of run C, each with its figure and cause:
+
+- the slice's die-area goal: 23,543 um2 against 17,500 um2, and the
+  outline's utilization of 26.6% against 50%: the 50% outline did not route
+  with the planned macro row (run records Slice placement 01 to 03, Slice
+  routing study); the outline is frozen and the goal needs the customer. The
+  tops' levels items are open because of it.
+- M4.S.2 at the fakeram abstracts' signal pins, 24 nm against 40 nm between
+  the pin and the abstract's own supply bar (run record Slice pin access at
+  the fakeram pins): a tool row at both levels.
+
+Weaknesses that pass their limits and stay listed: the key inputs' setup
+window (+12.6 ps base, +6.9 ps drop, the tops' worst paths), the tops'
+clock insertion delay of about 600 ps at SS, two surviving top mutants, and
+the supply columns' via arrays among the markers of rules that stock blocks
+break too.
 
 Run A, commit 8f370b1
 ---------------------

@@ -1,19 +1,34 @@
 name,figure,value
 scc,bench_latency_cycles,14
 scc,bench_lookups_per_kcycle,1000
-scc,cell_area_um2,7578.51
+scc,cell_area_um2,7590.22
 scc,core_area_um2,105863
 scc,die_area_um2,309936
 scc,excepted_endpoints,1252
 scc,exceptions,12
-scc,hold_slack_ns,0.004858
+scc,hold_slack_ns,0.005001
 scc,max_delays_ns,0.943
 scc,period_ns,0.943
-scc,power_mw,569.231
-scc,setup_slack_ns,0.013004
+scc,power_mw,569.246
+scc,setup_slack_ns,0.012632
 scc,synth_cells,22820
 scc,timed_endpoints,41344
-scc,wire_length_um,2.16023e+06
+scc,wire_length_um,2.16476e+06
+scc-drop,bench_latency_cycles,14
+scc-drop,bench_lookups_per_kcycle,1000
+scc-drop,cell_area_um2,8014.28
+scc-drop,core_area_um2,105863
+scc-drop,die_area_um2,309936
+scc-drop,excepted_endpoints,1252
+scc-drop,exceptions,12
+scc-drop,hold_slack_ns,0.003992
+scc-drop,max_delays_ns,0.943
+scc-drop,period_ns,0.943
+scc-drop,power_mw,573.402
+scc-drop,setup_slack_ns,0.006882
+scc-drop,synth_cells,23129
+scc-drop,timed_endpoints,41728
+scc-drop,wire_length_um,2.15677e+06
 scc_slice,bench_latency_cycles,14
 scc_slice,bench_lookups_per_kcycle,1000
 scc_slice,cell_area_um2,4106.09
