@@ -16,19 +16,33 @@ SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_OWN) $(DROP_SIGNOFF_
 # the top's folder as mk/top.mk sets it, since this file is read first
 TOP ?= $(BUILD)/scc
 
+# The drop's layouts are built beside the base's sign-off runs, which leave cores free, and the steps
+# that read them wait for that build.
+SIGNOFF_AFTER_BUILD := $(SIGNOFF_RUNS) $(SIGNOFF_OWN) $(filter-out $(DROP_SIGNOFF_BUILD),$(DROP_SIGNOFF_STEPS))
+
 .PHONY: signoff
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS); : > $(SIGNOFF_LOGS)/steps.txt; begin=$$(date +%s); \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
+	@mkdir -p $(SIGNOFF_LOGS); : > $(SIGNOFF_LOGS)/steps.txt; : > $(SIGNOFF_LOGS)/drop-build-steps.txt; \
+	begin=$$(date +%s); \
+	run_step() { \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
-	  tail -n 15 $(SIGNOFF_LOGS)/$$step.log; \
-	  printf '%s  %-26s %6d s\n' $$result $$step $$(( $$(date +%s) - start )) >> $(SIGNOFF_LOGS)/steps.txt; \
+	  if $(MAKE) --no-print-directory $$1 > $(SIGNOFF_LOGS)/$$1.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  echo "== $$1"; tail -n 15 $(SIGNOFF_LOGS)/$$1.log; \
+	  printf '%s  %-32s %6d s\n' $$result $$1 $$(( $$(date +%s) - start )) >> $$2; \
+	}; \
+	for step in $(SIGNOFF_BUILD); do run_step $$step $(SIGNOFF_LOGS)/steps.txt; done; \
+	( for step in $(DROP_SIGNOFF_BUILD); do run_step $$step $(SIGNOFF_LOGS)/drop-build-steps.txt; done ) & drop_build=$$!; \
+	for step in $(SIGNOFF_AFTER_BUILD); do \
+	  case "$$step" in drop-*) \
+	    if [ -n "$$drop_build" ]; then wait $$drop_build; drop_build=; cat $(SIGNOFF_LOGS)/drop-build-steps.txt >> $(SIGNOFF_LOGS)/steps.txt; fi;; \
+	  esac; \
+	  run_step $$step $(SIGNOFF_LOGS)/steps.txt; \
 	done; \
+	if [ -n "$$drop_build" ]; then wait $$drop_build; cat $(SIGNOFF_LOGS)/drop-build-steps.txt >> $(SIGNOFF_LOGS)/steps.txt; fi; \
 	echo "== summary"; \
 	cat $(SIGNOFF_LOGS)/steps.txt; \
 	echo "total $$(( $$(date +%s) - begin )) s, logs in $(SIGNOFF_LOGS)"; \
+	[ $$(wc -l < $(SIGNOFF_LOGS)/steps.txt) -eq $(words $(SIGNOFF_STEPS)) ] || { echo "signoff: steps missing from the summary"; exit 1; }; \
 	! grep -q '^FAIL' $(SIGNOFF_LOGS)/steps.txt
 
 # sign-off runs, each passing only with SIGNOFF PASS
