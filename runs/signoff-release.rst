@@ -25,8 +25,10 @@ ahead in the same clone (``make drop-gds-slice drop-views-built``, then
 ``make drop-gds-top`` once the base floorplan existed), so the run's drop
 build steps found them current; ``make handoff`` and ``make drop-handoff``
 were run in the same clone after the layouts were built and wrote 14 views
-each. Release 1.0 is tagged ``v1.0`` on the commit that records this run; it
-changes only the README, ``doc/``, ``runs/`` and the layout pictures, and
+each. The 11,190 s of the run therefore leave out the drop's layout build,
+which a run from a clean checkout makes in turn after the base's steps.
+Release 1.0 is commit 8554ded, which records this run; it changes only the
+README, ``doc/``, ``runs/`` and the layout pictures, and
 ``runs/signoff.csv`` holds the run's own rows.
 
 Verdicts (last lines of the four sign-off reports)::

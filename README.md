@@ -21,10 +21,10 @@ pictures are reduced from the route stage's pictures of that run.
 
 Every figure below comes from run C of run record Make signoff from a clean
 checkout: the whole `make signoff` of both revisions on a clean clone of
-commit 3946dff. Release 1.0 is tagged `v1.0` on the commit that records
-that run; it differs from 3946dff only in the README, the documents under
-`doc/` and the run records under `runs/`, which no step of `make signoff`
-reads except `runs/signoff.csv`, and that file holds the run's own rows.
+commit 3946dff. Release 1.0 is commit 8554ded, which records that run; it
+differs from 3946dff only in the README, the documents under `doc/` and the
+run records under `runs/`, which no step of `make signoff` reads except
+`runs/signoff.csv`, and that file holds the run's own rows.
 
 | Target | Limit | Base revision | Final drop |
 |---|---|---|---|
