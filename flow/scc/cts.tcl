@@ -24,6 +24,8 @@ estimate_parasitics -placement
 report_cts -out_file [report_file cts_tree.rpt]
 report_slice_clocks cts_slice_clocks_prerepair.rpt
 
+source flow/scan/reorder.tcl
+
 # timing repair
 repair_after_tree
 

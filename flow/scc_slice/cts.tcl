@@ -115,6 +115,8 @@ global_connect
 detailed_placement
 write_report sram_clocks.rpt [join $hang_text "\n"]
 
+source flow/scan/reorder.tcl
+
 # timing repair
 repair_after_tree
 
