@@ -79,10 +79,58 @@ proc reroute_changes {cells net_names} {
   dict size $nets
 }
 
-# Gaps are refilled with plain fill only, because decap cells put beside routed M1 break its spacing.
-# The lowest layer may be raised for a round whose nets must keep off the cells' M1.
+# fill removal that notes where the decap cells stood
+proc remove_fill {} {
+  set ::removed_decaps {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match DECAP* [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend ::removed_decaps [list [$inst getName] [$master getName] $x $y [$inst getOrient] [$master getWidth]]
+  }
+  remove_fillers
+}
+
+# Each decap goes back where it stood unless a cell of the round now overlaps it. The routing was made
+# around those decaps, and a refill with plain fill alone took the top from 0.37 to 3.4 million fill
+# cells.
+proc restore_decaps {} {
+  if {![info exists ::removed_decaps]} return
+  set spans [dict create]
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y [$master getHeight]} {
+      dict lappend spans $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  set restored 0
+  foreach entry $::removed_decaps {
+    lassign $entry name master_name x y orient width
+    set free 1
+    if {[dict exists $spans $y]} {
+      foreach span [dict get $spans $y] {
+        if {[lindex $span 0] < $x + $width && $x < [lindex $span 1]} { set free 0; break }
+      }
+    }
+    if {!$free} continue
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master_name] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  puts "flow: [llength $::removed_decaps] decaps removed, $restored restored"
+  unset ::removed_decaps
+}
+
+# Gaps left by the round's cells are filled with plain fill only, because decap cells put beside
+# routed M1 break its spacing. The lowest layer may be raised for a round whose nets must keep off the
+# cells' M1.
 proc route_changes {report {layer_min ""}} {
   if {$layer_min eq ""} { set layer_min $::routing_layer_min }
+  restore_decaps
   filler_placement [lsearch -all -inline -not $::filler_cells DECAP*]
   global_connect
   check_placement -verbose

@@ -7,18 +7,10 @@ read_tree_constraints
 set_dont_use $layout_dont_use
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
 
-# Flat timing counts the port budgets from the mean clock arrival over the slices' registers too,
-# 24 ps earlier at the slow corner than over the top's alone, and there the scan inputs missed hold by
-# up to 10.3 ps. Their repair sees them that much earlier (run record Flat timing across the hierarchy).
-set scan_input_hold_margin 15
 proc read_repair_constraints {spef} {
   read_tree_constraints
   foreach corner {slow fast} { read_spef -corner $corner [file join $::build_dir $spef.spef] }
-  set ports {}
-  foreach port [get_ports {scan_in[*]}] {
-    if {[get_full_name $port] ni {scan_in[78] scan_in[79]}} { lappend ports $port }
-  }
-  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::scan_input_hold_margin}] $ports
+  hold_scan_inputs_early
 }
 
 # extracted layout
@@ -41,7 +33,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set route_markers [marker_nets $drc_report]
   if {[worst_slack -max -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0 && ![llength $route_markers]} break
   set routed [cell_masters]
-  remove_fillers
+  remove_fill
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent

@@ -137,6 +137,19 @@ set fence_repair_buffers 1
 # global route
 set overflow_limit 10
 
+# Flat timing counts the port budgets from the mean clock arrival over the slices' registers too,
+# 24 ps earlier at the slow corner than over the top's alone, and there the scan inputs missed hold by
+# up to 10.3 ps. The repairs on global routes and in the ECO stage see them that much earlier (run
+# record Flat timing across the hierarchy).
+set scan_input_hold_margin 15
+proc hold_scan_inputs_early {} {
+  set ports {}
+  foreach port [get_ports {scan_in[*]}] {
+    if {[get_full_name $port] ni {scan_in[78] scan_in[79]}} { lappend ports $port }
+  }
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::scan_input_hold_margin}] $ports
+}
+
 # scan
 # Chains 64 to 77 take the core flops and 78 and 79 the apb_pclk flops; the constraints follow this split.
 set scan_chain_ports {clk {64 77} apb_pclk {78 79}}

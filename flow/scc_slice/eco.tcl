@@ -128,7 +128,7 @@ set round_lines [list [format "extracted: %d slew and %d capacitance misses, %d 
 # misses and -41.1 ps (run record Slice at the frozen outline).
 if {$timing_misses || [llength $route_markers]} {
   set routed_cells [cell_masters]
-  remove_fillers
+  remove_fill
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 0
@@ -152,7 +152,7 @@ if {$timing_misses || [llength $route_markers]} {
   set resize_rounds 3
   for {set round 1} {$round <= $resize_rounds} {incr round} {
     set routed_cells [cell_masters]
-    remove_fillers
+    remove_fill
     global_route -start_incremental
     lappend round_lines {*}[resize_drivers $misses $limit_margin]
     set changed_cells [place_changed_cells $routed_cells]
@@ -184,7 +184,7 @@ for {set round 1} {$round <= $contact_rounds && [llength $covered]} {incr round}
   lappend round_lines [format "contact round %d: %d contacts under router M1 on four sides, on nets %s" \
     $round [llength $covered] [join $nets ", "]]
   foreach entry $covered { lappend round_lines "  [lindex $entry 1] at [lindex $entry 2]" }
-  remove_fillers
+  remove_fill
   set_routing_layers -signal $contact_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
   global_route -start_incremental
   reroute_changes {} $nets
