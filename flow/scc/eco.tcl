@@ -26,7 +26,7 @@ set round_lines [list [format "extracted: %d slew and %d capacitance misses, %d 
 # Timing is repaired on the extracted layout with small margins, so that a round touches few nets, and
 # the layout is extracted again after each round.
 set eco_setup_margin 5
-set eco_hold_margin 2
+set eco_hold_margin $hold_margin
 set eco_rounds 3
 set drc_report route_drc.rpt
 for {set round 1} {$round <= $eco_rounds} {incr round} {

@@ -127,10 +127,12 @@ set clock_max_skew 30
 set slice_clock_pin clk
 
 # timing repair, in ps
-# Flat timing reads the top's own hold paths as the top's run does, so the top keeps a smaller hold
-# margin than the slice. Each ps of margin on the 192 key inputs costs their setup as much.
+# Hold is repaired to just under zero slack. At a margin of zero or more the repair pads every endpoint
+# that meets hold narrowly, and at the route stage a margin of 5 ps took 2,203 buffers for 68 failing
+# endpoints; the ECO stage mends what extraction then finds. Each ps of margin on the 192 key inputs
+# would cost their setup as much.
 set setup_margin 10
-set hold_margin 5
+set hold_margin -0.01
 set hold_buffer_percent 60
 set fence_repair_buffers 1
 
