@@ -13,6 +13,9 @@ export EXTRACT_OPTIONS := -allow_connection_faults
 # global-route estimates by the extraction rules, for set_extraction_estimates in flow/lib/common.tcl
 export ESTIMATE_HOOK := $(abspath tools/estimates.tcl)
 
+# repair settings of laypnr's own, read by the top's placement stage
+export REPAIR_HOOK := $(abspath tools/repair.tcl)
+
 # synthesize: top, netlist, constraints, sources
 define synthesize
 	@mkdir -p $(dir $(2))
