@@ -19,6 +19,7 @@ $(eval $(call layout_stage,scc,eco,$(TOP)/route.odb,flow/eco/common.tcl))
 $(eval $(call layout_stage,scc,final,$(TOP)/eco.odb,))
 # the scan chains are reordered in the clock tree stage
 $(TOP)/cts.sum: flow/scan/reorder.tcl
+$(TOP)/place.sum: tools/repair.tcl
 
 # gds: cell layouts and the slices' own layouts merged under the final def
 $(TOP)/scc.gds: $(TOP)/final.odb $(SLICE)/scc_slice.gds $(SLICE)/views/scc_slice.lef flow/lib/stream.py flow/lib/platform.tcl

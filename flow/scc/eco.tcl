@@ -28,13 +28,19 @@ set round_lines [list [format "extracted: %d slew and %d capacitance misses, %d 
 set eco_setup_margin 5
 set eco_hold_margin $hold_margin
 set eco_rounds 3
+# Detailed routing put a few long nets of the spine onto M2 runs of about 100 um, with slews up to 343 ps
+# that the global routes did not show, so the rounds repair slew and capacitance too. The margin is small
+# because the rerouted nets are extracted again.
+set eco_limit_margin 10
 set drc_report route_drc.rpt
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set route_markers [marker_nets $drc_report]
-  if {[worst_slack -max -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0 && ![llength $route_markers]} break
+  set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {[worst_slack -max -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0 && ![llength $route_markers] && !$limit_misses} break
   set routed [cell_masters]
   remove_fill
   global_route -start_incremental
+  repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   fence_new_cells $routed

@@ -7,8 +7,14 @@ set_wire_estimates
 set_dont_use $layout_dont_use
 set_routing_layers -signal $routing_layer_min-$routing_layer_max
 
+# repair settings of the layout tool, which the database keeps for the later stages
+if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} { source $::env(REPAIR_HOOK) }
+
 # global placement
-global_placement -timing_driven -routability_driven -density $place_density
+# Timing weights the nets, but the placement keeps none of the buffers that its own repair passes add.
+# Those passes ran on the rough placement and left 10,800 small buffers on the spine buses, which the
+# repair after the placement could only add to.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # scan stitching by location
 source flow/scan/stitch.tcl
