@@ -16,6 +16,9 @@ export ESTIMATE_HOOK := $(abspath tools/estimates.tcl)
 # repair settings of laypnr's own, read by the top's placement stage
 export REPAIR_HOOK := $(abspath tools/repair.tcl)
 
+# layer ranges of single nets, read by the slice's clock tree stage
+export NET_LAYERS_HOOK := $(abspath tools/net_layers.tcl)
+
 # synthesize: top, netlist, constraints, sources
 define synthesize
 	@mkdir -p $(dir $(2))
