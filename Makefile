@@ -38,7 +38,7 @@ $(SLICE)/synth/scc_slice.v: $(SLICE)/synth.sum
 
 $(eval $(call layout_stage,scc_slice,floorplan,$(SLICE)/synth/scc_slice.v,flow/scc_slice/pdn.tcl $(wildcard flow/scan/swap.tcl)))
 $(eval $(call layout_stage,scc_slice,place,$(SLICE)/floorplan.odb,flow/scc_slice/regions.tcl $(wildcard flow/scan/stitch.tcl)))
-$(eval $(call layout_stage,scc_slice,cts,$(SLICE)/place.odb,flow/scan/reorder.tcl))
+$(eval $(call layout_stage,scc_slice,cts,$(SLICE)/place.odb,flow/scan/reorder.tcl tools/net_layers.tcl))
 $(eval $(call layout_stage,scc_slice,route,$(SLICE)/cts.odb,))
 # contacts of the kit's cells, which the slice's ECO stage keeps the router's M1 off
 CONTACTS_FILE := $(BUILD)/cell_contacts.tcl

@@ -5,6 +5,7 @@ read_constraints $sdc_func
 set_wire_estimates
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $layout_dont_use
+unset_dont_use $hold_delay_cells
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
 
 # sram clock pins
@@ -82,35 +83,125 @@ proc strap_beside {x} {
   return [expr {int($best * [[block] getDbUnitsPerMicron])}]
 }
 
+# channels between the macro columns, as {west east} in um
+proc macro_channels {} {
+  set spans [lsort -real -index 0 [lmap inst [macro_instances] {
+    set box [$inst getBBox]
+    list [microns [$box xMin]] [microns [$box xMax]]
+  }]]
+  set channels {}
+  lassign [lindex $spans 0] west east
+  foreach span [lrange $spans 1 end] {
+    lassign $span next_west next_east
+    if {$next_west > $east + 1.0} { lappend channels [list $east $next_west] }
+    set east [expr {max($east, $next_east)}]
+  }
+  return $channels
+}
+
+# clock buffer on a new net of its own, joined to the fence that it stands in
+proc branch_buffer {name master input_net x y} {
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create [block] [string map {clkbuf_ clk_} $name]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  foreach group [[block] getGroups] {
+    if {[$group getRegion] ne "NULL" && [inside_group $buffer $group]} { $group addInst $buffer }
+  }
+  return $net
+}
+
+set dbu [[block] getDbUnitsPerMicron]
 set port_net [[[block] findBTerm clk] getNet]
 lassign [[[block] findInst clkbuf_0_clk] getLocation] root_x root_y
-set branch [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_root]
-set branch_net [odb::dbNet_create [block] clk_sram_root]
-$branch_net setSigType CLOCK
-[$branch findITerm A] connect $port_net
-[$branch findITerm Y] connect $branch_net
-$branch setLocation $root_x [expr {$root_y + 2 * int($row_height * [[block] getDbUnitsPerMicron])}]
-$branch setPlacementStatus PLACED
+set branch_net [branch_buffer clkbuf_sram_root $sram_clock_buffer $port_net $root_x [expr {$root_y + 2 * int($row_height * $dbu)}]]
+
+# macro clock pins by the channel that they face
+set channels [macro_channels]
+set channel_pins [dict create]
+foreach iterm $sram_clock_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set facing ""
+  foreach channel $channels {
+    lassign $channel west east
+    if {[microns $pin_x] > $west - 0.5 && [microns $pin_x] < $east + 0.5} { set facing $channel; break }
+  }
+  if {$facing eq ""} { fail "[[$iterm getInst] getName] faces no channel" }
+  dict lappend channel_pins $facing $iterm
+}
+
+# sram branch
+# A trunk of repeaters runs east along the strip under the macro row to the last channel, carrying
+# nothing but the next repeater and the tap buffers at the channel mouths. Each tap feeds a riser to a
+# buffer amid the pins that face its channel, and that buffer feeds the macro buffers. A single net
+# from the port to the nine macro buffers, as before, left the repair to split 300 um of wire and put
+# the template macros 60 ps behind the way macros, where their write data took most of the hold
+# buffers.
+set row_bottom [tcl::mathfunc::min {*}[lmap inst [macro_instances] { [$inst getBBox] yMin }]]
+set mouth_y [expr {$row_bottom - int($sram_mouth_depth * $dbu)}]
+set channel_list [lsort -real -index 0 [dict keys $channel_pins]]
+set centers [lmap channel $channel_list { expr {int(([lindex $channel 0] + [lindex $channel 1]) / 2 * $dbu)} }]
+set trunk_end [lindex $centers end]
+set step [expr {int($sram_trunk_step * $dbu)}]
+set repeaters [expr {max(1, int(ceil(double($trunk_end - $root_x) / $step)))}]
+set trunk_nets {}
+set trunk_xs {}
+set feed_net $branch_net
+for {set repeater 1} {$repeater <= $repeaters} {incr repeater} {
+  set x [expr {$root_x + ($trunk_end - $root_x) * $repeater / $repeaters}]
+  set feed_net [branch_buffer clkbuf_sram_trunk_$repeater $sram_trunk_buffer $feed_net [strap_beside $x] $mouth_y]
+  lappend trunk_nets $feed_net
+  lappend trunk_xs $x
+}
 
 set hang_text [list [format "register leaves at %.1f ps before the macro branch" $register_arrival]]
 set index 0
-foreach iterm $sram_clock_pins {
-  set inst [$iterm getInst]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_clock_buffer] "clkbuf_sram_$index"]
-  set buffer_net [odb::dbNet_create [block] "clk_sram_$index"]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $branch_net
-  [$buffer findITerm Y] connect $buffer_net
-  $iterm connect $buffer_net
-  $buffer setLocation [expr {[strap_beside $pin_x] - [[$buffer getMaster] getWidth] / 2}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  foreach way {0 1} {
-    if {[string match "g_way*${way}*" [$inst getName]]} { [[block] findGroup "way${way}_logic"] addInst $buffer }
+foreach channel $channel_list center $centers channel_index [lsearch -all $channel_list *] {
+  # the repeater at or just west of the mouth
+  set tap_net $branch_net
+  foreach net $trunk_nets x $trunk_xs { if {$x <= $center + $dbu} { set tap_net $net } }
+  set pins [dict get $channel_pins $channel]
+  set rise_y [expr {int([tcl::mathop::+ {*}[lmap iterm $pins { lindex [$iterm getAvgXY] 2 }]] / [llength $pins])}]
+  if {$center != $trunk_end} {
+    set tap_net [branch_buffer clkbuf_sram_tap_$channel_index $sram_trunk_buffer $tap_net [strap_beside $center] $mouth_y]
   }
-  lappend hang_text [format "%-36s buffer at %.1f %.1f um" [$inst getName] [microns [expr {[strap_beside $pin_x]}]] [microns $pin_y]]
-  incr index
+  set rise_net [branch_buffer clkbuf_sram_channel_$channel_index $sram_trunk_buffer $tap_net [strap_beside $center] $rise_y]
+  lappend hang_text [format "channel %.1f to %.1f um: tap at y %.1f um, riser to y %.1f um" {*}$channel [microns $mouth_y] [microns $rise_y]]
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set buffer_net [branch_buffer clkbuf_sram_$index $sram_clock_buffer $rise_net [strap_beside $pin_x] [expr {int($pin_y)}]]
+    $iterm connect $buffer_net
+    lappend hang_text [format "%-36s buffer at %.1f %.1f um" [[$iterm getInst] getName] [microns [strap_beside $pin_x]] [microns $pin_y]]
+    incr index
+  }
 }
+
+# clock trunks on M4 and M5
+# In the crowded channel of the template macros the global router took the vertical trunks down to M3,
+# which made the registers there 20 to 40 ps later than the placement estimates had them and left the
+# route stage hold misses to pad. Every clock net that reaches no register or macro keeps to the two
+# upper layers, as the tree was priced.
+set upper_nets {}
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set master [[$load getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock]} { set leaf 1; break }
+  }
+  if {!$leaf && [llength [$net getITerms]] > 1} { lappend upper_nets [$net getName] }
+}
+set net_layer_nets $upper_nets
+set net_layer_range $clock_trunk_layers
+if {![info exists ::env(NET_LAYERS_HOOK)] || ![file readable $::env(NET_LAYERS_HOOK)]} {
+  fail "no hook for the layers of single nets (NET_LAYERS_HOOK)"
+}
+source $::env(NET_LAYERS_HOOK)
+
 global_connect
 detailed_placement
 write_report sram_clocks.rpt [join $hang_text "\n"]
@@ -118,6 +209,7 @@ write_report sram_clocks.rpt [join $hang_text "\n"]
 source flow/scan/reorder.tcl
 
 # timing repair
+set hold_margin $tree_hold_margin
 repair_after_tree
 
 # checks

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set_dont_use $layout_dont_use
+unset_dont_use $hold_delay_cells
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
 
 read_routed_parasitics eco_routed
@@ -123,9 +124,10 @@ set round_lines [list [format "extracted: %d slew and %d capacitance misses, %d 
 # repaired, with no timing margin beyond the constraints' own uncertainty (a hold margin just under
 # zero keeps the repair from padding endpoints that pass), so that the round touches few nets. Slew
 # and capacitance keep a small margin for the rerouted wires.
-# A layout that meets timing and has no router markers goes to the resize rounds below instead: a
-# repair round for three slew misses rerouted its nets round the crowded pin walls and left 15
-# misses and -41.1 ps (run record Slice at the frozen outline).
+# Slew misses alone take no repair round but the resize rounds below: a repair round for three slew
+# misses rerouted its nets round the crowded pin walls and left 15 misses and -41.1 ps (run record
+# Slice at the frozen outline). The misses that a repair round leaves go to the resize rounds too.
+set repaired 0
 if {$timing_misses || [llength $route_markers]} {
   set routed_cells [cell_masters]
   remove_fill
@@ -139,8 +141,12 @@ if {$timing_misses || [llength $route_markers]} {
   route_changes eco_drc.rpt
   lappend round_lines [format "repair round: %d cells changed, %d nets rerouted, %d router markers left" \
     [llength $changed_cells] $rerouted [router_violations eco_drc.rpt]]
+  read_routed_parasitics eco_repaired
+  set misses [limit_misses]
+  set repaired 1
+}
 
-} elseif {[llength $misses]} {
+if {[llength $misses]} {
   # resize rounds
   # The resized cells' nets keep their wires, and the router only joins them to the new pins, so
   # that they keep the routes on which the sizes were chosen. With their wires destroyed, the
@@ -165,9 +171,16 @@ if {$timing_misses || [llength $route_markers]} {
     if {![llength $misses] || ![llength $changed_cells] || [router_violations eco_drc.rpt]} break
   }
 
-} else {
+} elseif {!$repaired} {
   file copy -force [report_file route_drc.rpt] [report_file eco_drc.rpt]
   lappend round_lines "no round: timing met, no router markers and no limit misses"
+}
+
+# A resize round behind a repair round left 191 spacing markers, mostly on nets that it had not
+# touched, and one more pass of the router cleared them.
+if {[router_violations eco_drc.rpt]} {
+  route_changes eco_drc.rpt
+  lappend round_lines [format "router pass: %d router markers left" [router_violations eco_drc.rpt]]
 }
 # contact rounds
 # Router M1 that runs past all four sides of a cell's contact (see covered_contacts) is taken up

@@ -94,12 +94,27 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# The macro branch's trunk and risers take a repeater every 70 um under the macro row. Shorter steps
+# added stages, and BUFx24 slowed the stage ahead of it more than it sped its own.
+set sram_trunk_buffer BUFx16f_ASAP7_75t_L
+set sram_trunk_step 70
+set sram_mouth_depth 4.0
+set clock_trunk_layers M4-M5
 set hold_buffer_percent 60
 
+# hold delay cells
+# HB3xp67 and HB4xp67 delay 21 to 34 ps a cell at FF, against 11 to 16 ps for BUFx2, and their pins
+# stand at the cell ends as the buffers' do. The platform keeps them out of layout together with the
+# crowded xp logic cells, so the stages that repair hold allow these two again.
+set hold_delay_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # timing repair, in ps
-# Hold is repaired with a margin because flat timing at the top reads hold inside the slice a few ps worse.
+# Hold is repaired with a margin at the clock tree stage because flat timing at the top reads hold
+# inside the slice a few ps worse. On global routes a margin of zero or more also pads ends that meet
+# hold narrowly, about 950 buffers for 64 ends under 10 ps, so that stage pads only the ends that miss.
 set setup_margin 10
-set hold_margin 10
+set tree_hold_margin 10
+set hold_margin -0.1
 
 # pins, all on the south edge
 set command_pins {clk rst_n cmd_valid cmd_write cmd_target* cmd_addr* cmd_data* scan_en test_mode scan_in* scan_out*}
