@@ -33,6 +33,7 @@ set eco_rounds 3
 # because the rerouted nets are extracted again.
 set eco_limit_margin 10
 set drc_report route_drc.rpt
+set round_hold_margin $eco_hold_margin
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set route_markers [marker_nets $drc_report]
   set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -42,7 +43,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $round_hold_margin -max_buffer_percent $hold_buffer_percent
   fence_new_cells $routed
   set changed [place_changed_cells $routed]
 
@@ -54,6 +55,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   lappend round_lines [format "round %d: %d cells changed, %d nets rerouted, %d router markers left" \
     $round [llength $changed] $rerouted [router_violations $drc_report]]
   lappend round_lines {*}[timing_lines]
+  # a round that leaves hold below zero is followed by one that also pads the narrowly met endpoints
+  if {[worst_slack -min -corner fast] < 0} { set round_hold_margin $eco_hold_guard }
 }
 if {$round == 1} { lappend round_lines "no round: timing met and no router markers" }
 file copy -force [report_file $drc_report] [report_file eco_drc.rpt]

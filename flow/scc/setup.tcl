@@ -133,6 +133,9 @@ set slice_clock_pin clk
 # would cost their setup as much.
 set setup_margin 10
 set hold_margin -0.01
+# An ECO round that leaves hold below zero is followed by one with this margin, which pads the
+# narrowly met endpoints too but leaves no miss.
+set eco_hold_guard 2
 set hold_buffer_percent 60
 set fence_repair_buffers 1
 

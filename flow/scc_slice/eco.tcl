@@ -120,29 +120,33 @@ set round_lines [list [format "extracted: %d slew and %d capacitance misses, %d 
   $slew_misses $capacitance_misses [llength $route_markers]] {*}[worst_miss $misses]]
 
 # repair round
-# A timing miss or a router marker takes one repair round. Only what the extracted layout misses is
+# A timing miss or a router marker takes a repair round. Only what the extracted layout misses is
 # repaired, with no timing margin beyond the constraints' own uncertainty (a hold margin just under
 # zero keeps the repair from padding endpoints that pass), so that the round touches few nets. Slew
-# and capacitance keep a small margin for the rerouted wires.
+# and capacitance keep a small margin for the rerouted wires. A round that leaves a miss takes a
+# second one, whose hold margin also pads the endpoints that meet hold narrowly.
 # Slew misses alone take no repair round but the resize rounds below: a repair round for three slew
 # misses rerouted its nets round the crowded pin walls and left 15 misses and -41.1 ps (run record
 # Slice at the frozen outline). The misses that a repair round leaves go to the resize rounds too.
 set repaired 0
-if {$timing_misses || [llength $route_markers]} {
+foreach round_hold_margin [list $hold_margin $eco_hold_guard] {
+  if {!$timing_misses && ![llength $route_markers]} break
   set routed_cells [cell_masters]
   remove_fill
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin -0.1 -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $round_hold_margin -max_buffer_percent $hold_buffer_percent
   set changed_cells [place_changed_cells $routed_cells]
 
   set rerouted [reroute_changes $changed_cells $route_markers]
   route_changes eco_drc.rpt
-  lappend round_lines [format "repair round: %d cells changed, %d nets rerouted, %d router markers left" \
-    [llength $changed_cells] $rerouted [router_violations eco_drc.rpt]]
+  lappend round_lines [format "repair round, hold margin %.1f ps: %d cells changed, %d nets rerouted, %d router markers left" \
+    $round_hold_margin [llength $changed_cells] $rerouted [router_violations eco_drc.rpt]]
   read_routed_parasitics eco_repaired
   set misses [limit_misses]
+  set route_markers [marker_nets eco_drc.rpt]
+  set timing_misses [expr {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0}]
   set repaired 1
 }
 

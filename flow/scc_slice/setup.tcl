@@ -115,6 +115,9 @@ set hold_delay_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin 10
 set tree_hold_margin 10
 set hold_margin -0.1
+# An ECO round that leaves hold below zero is followed by one with this margin, which pads the
+# narrowly met endpoints too but leaves no miss.
+set eco_hold_guard 2
 
 # pins, all on the south edge
 set command_pins {clk rst_n cmd_valid cmd_write cmd_target* cmd_addr* cmd_data* scan_en test_mode scan_in* scan_out*}
