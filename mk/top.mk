@@ -18,7 +18,7 @@ $(eval $(call layout_stage,scc,route,$(TOP)/cts.odb,))
 $(eval $(call layout_stage,scc,eco,$(TOP)/route.odb,flow/eco/common.tcl))
 $(eval $(call layout_stage,scc,final,$(TOP)/eco.odb,))
 # the scan chains are reordered in the clock tree stage
-$(TOP)/cts.sum: flow/scan/reorder.tcl
+$(TOP)/cts.sum: flow/scan/reorder.tcl tools/net_layers.tcl
 $(TOP)/place.sum: tools/repair.tcl
 
 # gds: cell layouts and the slices' own layouts merged under the final def

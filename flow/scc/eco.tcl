@@ -7,10 +7,18 @@ read_tree_constraints
 set_dont_use $layout_dont_use
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
 
+# Sign-off extracts the layout again, and on long nets read slews up to 28% slower than this stage
+# does (361.4 ps against 281.0 ps on a net of 175 um) and one hold endpoint 0.08 ps below zero where
+# this stage had met both. The rounds therefore repair against the constraints' 8 ps of hold
+# uncertainty and 2 ps more, and against a slew limit of 250 ps, which is 320 ps less 28%.
+set eco_hold_uncertainty 10
+set eco_slew_limit 250
 proc read_repair_constraints {spef} {
   read_tree_constraints
   foreach corner {slow fast} { read_spef -corner $corner [file join $::build_dir $spef.spef] }
-  hold_scan_inputs_early
+  hold_inputs_early
+  set_clock_uncertainty -hold $::eco_hold_uncertainty [all_clocks]
+  set_max_transition $::eco_slew_limit [current_design]
 }
 
 # extracted layout
@@ -31,7 +39,7 @@ set eco_rounds 3
 # Detailed routing put a few long nets of the spine onto M2 runs of about 100 um, with slews up to 343 ps
 # that the global routes did not show, so the rounds repair slew and capacitance too. The margin is small
 # because the rerouted nets are extracted again.
-set eco_limit_margin 10
+set eco_limit_margin 2
 set drc_report route_drc.rpt
 set round_hold_margin $eco_hold_margin
 for {set round 1} {$round <= $eco_rounds} {incr round} {

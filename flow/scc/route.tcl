@@ -18,7 +18,7 @@ set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_l
 global_route_within $overflow_limit
 estimate_parasitics -global_routing
 read_tree_constraints
-hold_scan_inputs_early
+hold_inputs_early
 
 # repair on global routes
 repair_on_global_routes

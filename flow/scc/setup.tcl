@@ -124,15 +124,16 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30
 # Unbounded, the tree builder spends skew on setup, and the tree then took twice the hold buffers.
 set clock_max_skew 30
+set clock_trunk_layers M6-M7
 set slice_clock_pin clk
 
 # timing repair, in ps
-# Hold is repaired to just under zero slack. At a margin of zero or more the repair pads every endpoint
-# that meets hold narrowly, and at the route stage a margin of 5 ps took 2,203 buffers for 68 failing
-# endpoints; the ECO stage mends what extraction then finds. Each ps of margin on the 192 key inputs
-# would cost their setup as much.
+# Hold is repaired to just under zero slack. At a margin of zero or more, and still at -0.01 ps, the
+# repair pads every endpoint that meets hold narrowly: at the route stage a margin of 5 ps took 2,203
+# buffers for 68 failing endpoints, and -0.01 ps took 1,742 for 2. The ECO stage mends what
+# extraction then finds. Each ps of margin on the 192 key inputs would cost their setup as much.
 set setup_margin 10
-set hold_margin -0.01
+set hold_margin -0.1
 # An ECO round that leaves hold below zero is followed by one with this margin, which pads the
 # narrowly met endpoints too but leaves no miss.
 set eco_hold_guard 2
@@ -142,17 +143,23 @@ set fence_repair_buffers 1
 # global route
 set overflow_limit 10
 
-# Flat timing counts the port budgets from the mean clock arrival over the slices' registers too,
-# 24 ps earlier at the slow corner than over the top's alone, and there the scan inputs missed hold by
-# up to 10.3 ps. The repairs on global routes and in the ECO stage see them that much earlier (run
-# record Flat timing across the hierarchy).
+# Flat timing counts the port budgets from the mean clock arrival over the slices' registers as well as
+# the top's. The tree matches the top's registers to the slices' latest registers, which the view's
+# insertion delay gives, so the top's registers come later than the slices' mean (2.1 to 13.5 ps at FF
+# on the layouts of record Recovery of clock latency, hold and repair buffers), and the key and scan
+# inputs meet hold that much worse in flat timing. The repairs after the clock tree count them that
+# much earlier: the key inputs by 5 ps, which their setup pays, and the scan inputs, whose setup has
+# half a period, by 15 ps; the scan inputs missed by up to 2.2 ps in flat timing at 5 ps.
+set key_input_hold_margin 5
 set scan_input_hold_margin 15
-proc hold_scan_inputs_early {} {
+proc hold_inputs_early {} {
+  set reference [at_mean_arrival clk]
+  set_input_delay {*}$reference -min [expr {-$::key_input_hold_margin}] [get_ports {key_valid key_data[*]}]
   set ports {}
   foreach port [get_ports {scan_in[*]}] {
     if {[get_full_name $port] ni {scan_in[78] scan_in[79]}} { lappend ports $port }
   }
-  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::scan_input_hold_margin}] $ports
+  set_input_delay {*}$reference -min [expr {-$::scan_input_hold_margin}] $ports
 }
 
 # scan
