@@ -259,6 +259,29 @@ proc repair_after_tree {} {
   check_placement -verbose
 }
 
+# Clock nets that reach no register or block are held to the given layers, where the tree builder
+# priced them; the leaf nets keep the full range. The layout tool takes the layers of single nets
+# through a hook.
+proc route_clock_trunks {layers} {
+  set nets {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set master [[$load getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} { set leaf 1; break }
+    }
+    if {!$leaf && [llength [$net getITerms]] > 1} { lappend nets [$net getName] }
+  }
+  if {![info exists ::env(NET_LAYERS_HOOK)] || ![file readable $::env(NET_LAYERS_HOOK)]} {
+    fail "no hook for the layers of single nets (NET_LAYERS_HOOK)"
+  }
+  set ::net_layer_nets $nets
+  set ::net_layer_range $layers
+  source $::env(NET_LAYERS_HOOK)
+}
+
 # global route that stops the stage beyond the given overflow
 proc global_route_within {limit} {
   tee -variable text [list global_route -verbose -allow_congestion \

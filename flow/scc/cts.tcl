@@ -21,23 +21,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # routed tree read 72.4 ps of register skew where the tree builder had 27.4 ps. Every clock net that
 # reaches no register or slice keeps to the two upper layers, on which the builder priced it; on the
 # same placement that gave 61.6 ps of skew and 10.7 ps more setup slack.
-set upper_nets {}
-foreach net [[block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set leaf 0
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
-    set master [[$load getInst] getMaster]
-    if {[$master isSequential] || [$master isBlock]} { set leaf 1; break }
-  }
-  if {!$leaf && [llength [$net getITerms]] > 1} { lappend upper_nets [$net getName] }
-}
-set net_layer_nets $upper_nets
-set net_layer_range $clock_trunk_layers
-if {![info exists ::env(NET_LAYERS_HOOK)] || ![file readable $::env(NET_LAYERS_HOOK)]} {
-  fail "no hook for the layers of single nets (NET_LAYERS_HOOK)"
-}
-source $::env(NET_LAYERS_HOOK)
+route_clock_trunks $clock_trunk_layers
 
 # The port budgets count from the register nearest the mean clock arrival, so the wires are estimated
 # before the constraints are read, and that register is chosen on loaded wires.

@@ -184,23 +184,7 @@ foreach channel $channel_list center $centers channel_index [lsearch -all $chann
 # which made the registers there 20 to 40 ps later than the placement estimates had them and left the
 # route stage hold misses to pad. Every clock net that reaches no register or macro keeps to the two
 # upper layers, as the tree was priced.
-set upper_nets {}
-foreach net [[block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set leaf 0
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
-    set master [[$load getInst] getMaster]
-    if {[$master isSequential] || [$master isBlock]} { set leaf 1; break }
-  }
-  if {!$leaf && [llength [$net getITerms]] > 1} { lappend upper_nets [$net getName] }
-}
-set net_layer_nets $upper_nets
-set net_layer_range $clock_trunk_layers
-if {![info exists ::env(NET_LAYERS_HOOK)] || ![file readable $::env(NET_LAYERS_HOOK)]} {
-  fail "no hook for the layers of single nets (NET_LAYERS_HOOK)"
-}
-source $::env(NET_LAYERS_HOOK)
+route_clock_trunks $clock_trunk_layers
 
 global_connect
 detailed_placement
