@@ -225,6 +225,14 @@ they are on no chain of the top's own. A chain through a slice is therefore
 two flops longer than the slice's chain. The top's own chains begin and end
 at the flops nearest their scan pins.
 
+Chains are stitched by location after placement and reordered between their
+end flops once the clock tree stands. The flops of each domain are taken leaf
+by leaf in the order of the tree and shared out equally among the domain's
+chains, so nearly every pair of neighbours hangs on one clock leaf. A shift
+path within one leaf sees no skew and no derate of a clock branch of its own,
+and needs no hold buffer. The stages of a synchronizer stay together behind
+their first stage.
+
 Clock gates are the kit's integrated clock gate cells behind a wrapper, with
 the test enable driven by ``test_mode`` or ``scan_en``. Wide pipeline
 registers are gated by the valid of the stage that feeds them, and the
@@ -336,16 +344,29 @@ balanced from a point near the middle of the spine, and each column's tap
 feeds the top's registers there and the clock pins of the column's two
 slices. The slice's insertion delay is read from its timing view and matched
 by the top's tree, so every ps of the slice's own insertion delay adds one
-to the top's.
+to the top's. The top's clock nets above the leaf level are routed on M6 and
+M7, where the tree builder priced them.
 
-In the slice, the SRAM clock pins hang on a branch of the register tree of
-their own, one buffer at the ``clk`` port driving a buffer beside each macro,
-rather than on a separate tree. The macros then see the edge about 100 ps
-ahead of the registers that drive their 1,364 inputs, which limits hold
-buffering and gives the read paths more time. Hung on the second level of
-the register tree instead, the nine long wires to the macros loaded the net
-that feeds every register and added about 35 ps to the slice's insertion
-delay (run record Clock insertion delay and skew).
+The east column's slice clock pins lie about 670 um from the ``clk`` pin. A
+repeated trunk on M6 and M7 covers that at about 0.42 ps/um at SS, cells
+included, which with the port's own 25 ps puts the edge at those pins no
+earlier than about 305 ps at SS. The top's registers are matched to the
+slices' registers, whose edge comes the slice's insertion delay after their
+pin, so the top's latency cannot fall much below the sum of the two (run
+record Recovery of clock latency, hold and repair buffers).
+
+In the slice, the SRAM clock pins hang on a branch of their own, driven by
+one buffer at the ``clk`` port. A trunk of repeaters runs under the macro
+row, taps each channel at its mouth and rises up the channel to a buffer
+amid the macro clock pins that face it, which drives a buffer beside each
+macro. The macros see the edge about 97 ps ahead of the registers on average
+at SS, and at least 69 ps ahead at the template macros, the sinks farthest
+from the port, which limits hold buffering on their 1,364 inputs and gives
+the read paths more time. Clock nets above the leaf level are routed on M4
+and M5, as the tree was priced. Hung on the second level of the register
+tree instead, the nine long wires to the macros had loaded the net that feeds
+every register and added about 35 ps to the slice's insertion delay (run
+record Clock insertion delay and skew).
 
 The static IR-drop limit of 3% per rail is shared as 2.5% at the top and 0.5%
 in the slice, measured from the slice's M5 supply pins. The top is fed from
@@ -394,6 +415,28 @@ timing).
 The slice budgets are shares of the period, and setup and uncertainty come
 out of the whole path. Flat timing across both levels, with the parasitics
 of each slice, is the final judge of them.
+
+The slice's command inputs (``rst_n`` and ``cmd_*``) and scan inputs carry a
+minimum input delay of 30 ps. They are driven by registers on the top's
+balanced tree (the broadcast registers, the chain-head registers and the
+slices' reset registers), so their data leave no sooner than a clock-to-output
+and the wire to the slice pin. The budget is enforced at the top: the slice's
+timing view carries it in the hold checks of these pins, and the top's hold
+repair pads every pin that its layout brings in sooner. In the layout of
+release 1.0 at FF with the early derates, 14 of the 2,048 ``cmd_data`` pins
+arrived less than 30 ps after the mean arrival of the top's registers (the
+earliest 6.2 ps after it), and every other input at least 31.2 ps after it.
+Flat timing across both levels in both modes and at both corners is the
+proof of the budget.
+
+Hold is repaired to just under zero slack after the clock tree stage at both
+levels, and by the ECO stage on the extracted layout. At a margin of zero or
+more the repair also pads every endpoint that meets hold narrowly, which at
+the top's route stage took 2,203 buffers for 68 failing endpoints. An ECO
+round that leaves hold below zero is followed by one with a margin of 2 ps,
+which leaves no miss. The slice keeps 10 ps of margin at its clock tree
+stage, because flat timing reads hold inside the slice a few ps worse than
+the slice's own run.
 
 Threshold voltage
 -----------------
@@ -449,7 +492,11 @@ are not counted. The counts come from ``make cell-origin`` in that run (run
 records Make signoff from a clean checkout, run C, and Sizing and the number
 of slices). The top's hold buffers fell from 10,022 to 5,797 between the
 layouts at f7b94ff and 8f370b1, whose only change to the slice was the ECO
-stage's contact round; the cause of that difference was not studied.
+stage's contact round. That round moved the slice's timing views by at most
+0.02 ps, which was enough to change the top's timing-driven placement, and
+the clock tree built on the new placement was 83 ps shallower at SS and split
+later. Register-to-register hold paths were then derated over less unshared
+clock path (run record Recovery of clock latency, hold and repair buffers).
 
 RTL freeze
 ----------

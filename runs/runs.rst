@@ -429,3 +429,53 @@ views and is an estimate.
      - M4.S.2 x348 (tool row); IR 1.82%
      - 57,973 cells
      - Make signoff from a clean checkout
+   * - top repair study, crosstalk repair off and no placement buffers kept
+     - top
+     - final
+     - +8.9
+     - 0.0
+     - +6.1
+     - 0
+     - not run; 0 router violations
+     - 45,277 cells
+     - Recovery of clock latency, hold and repair buffers
+   * - build I1 (5e77fd0), slice
+     - slice
+     - sign-off slack check
+     - +101.8
+     - 0.0
+     - +5.0
+     - 0
+     - not run; 0 router violations
+     - 23,141 cells
+     - Recovery of clock latency, hold and repair buffers
+   * - build I1 (5e77fd0), drop slice
+     - slice
+     - sign-off slack check
+     - +83.6
+     - 0.0
+     - +9.2
+     - 0
+     - not run; 0 router violations
+     - 24,564 cells
+     - Recovery of clock latency, hold and repair buffers
+   * - build I2, top
+     - top
+     - sign-off slack check
+     - +11.3
+     - 0.0
+     - +3.6
+     - 0
+     - not run; 0 router violations
+     - 42,045 cells
+     - Recovery of clock latency, hold and repair buffers
+   * - build I2, drop top
+     - top
+     - sign-off slack check
+     - +8.1
+     - 0.0
+     - +3.1
+     - 0
+     - not run; 0 router violations
+     - 40,046 cells
+     - Recovery of clock latency, hold and repair buffers

@@ -99,7 +99,7 @@ ahead of it and the cells behind it that layout did not add, looking through
 buffers and inverters of synthesis.
 
 ==========================================  ======  ======  ========  ======  =====
-Top, final                                  slew    rebuf   hold      other   total
+Top run 6, final                            slew    rebuf   hold      other   total
 ==========================================  ======  ======  ========  ======  =====
 merge tree (column, pair and final merge)   12,640  5,662   908       504     19,714
 key and command broadcast to the slices     2,317   3,035   0         0       5,352
@@ -113,7 +113,7 @@ other top logic                             416     394     296       142     1,
 ==========================================  ======  ======  ========  ======  =====
 
 ==========================================  ======  ======  ========  ======  =====
-Slice, final                                slew    rebuf   hold      other   total
+Slice run 16, final                         slew    rebuf   hold      other   total
 ==========================================  ======  ======  ========  ======  =====
 SRAM inputs                                 39      161     3,979     0       4,179
 test nets and scan chains                   32      291     1,553     18      1,894

@@ -54,6 +54,37 @@ run records under `runs/`, which no step of `make signoff` reads except
 Every figure that involves an SRAM rests on the typical-only macro views and
 is an estimate. The recorded figures of the run are in `runs/signoff.csv`.
 
+## Since release 1.0
+
+The flow after commit 8554ded recovers cells and clock latency without
+touching the RTL, the outlines, the pins or the macro places (run record
+Recovery of clock latency, hold and repair buffers): scan chains reordered
+along the clock leaves, the slice's SRAM clock branch rebuilt, hold repaired
+to just under zero slack with guard bands in the ECO stages, a 30 ps minimum
+input budget at the slice's command and scan pins, the layout tool's
+crosstalk repair off at the top, no placement buffers kept, and clock trunks
+held to the upper layers. Its study builds (I1 for the slices at commit
+5e77fd0, I2 for the tops at commit e2da61a) give, against run C:
+
+| Figure | Run C, base / drop | Study builds, base / drop |
+|---|---|---|
+| slice hold buffers (target at most 2,780) | 5,565 / 4,921 | 900 / 1,324 |
+| top hold buffers (target at most 2,525) | 5,054 / 5,586 | 2,822 / 4,511 (miss) |
+| top repair cells (target at most 18,100) | 27,206 / 27,696 | 14,511 / 10,627 |
+| placed cells, N = 8 | 278,271 / 283,805 | 227,173 / 236,558 |
+| top `clk` registers, mean at SS (target at most 450 ps) | 612.9 / 599.7 ps | 625.9 / 656.9 ps (miss) |
+| top register skew at SS (target: run C's) | 31.9 ps | 71.1 / 55.8 ps (miss) |
+| slice setup / hold, sign-off slack check | +97.9 / +6.9, +60.5 / +7.1 ps | +101.8 / +5.0, +83.6 / +9.2 ps |
+| top setup / hold, sign-off slack check | +12.6 / +5.0, +6.9 / +4.0 ps | +11.3 / +3.6, +8.1 / +3.1 ps |
+| flat timing setup / hold | +23.4 / +4.1, +18.3 / +5.0 ps | +18.2 / +3.8, +21.0 / +3.5 ps |
+
+The study figures come from `signoff run --only` slack, electrical (and
+clocks for the slices), flat timing and the own reports on those builds. No
+`make signoff` of this flow has run yet, so these are not release figures
+and nothing after 8554ded is a release. `make signoff` now builds the drop's
+layouts beside the base's sign-off runs; run C's 3 h 6 min had them built
+ahead of the run.
+
 ## Status
 
 Signed off: nothing; every level's verdict is SIGNOFF OPEN with only the
@@ -82,11 +113,14 @@ Open, each with its figure in `signoff/pending` or in the run records:
 - M4.S.2 at the fakeram abstracts' pins, a tool row proved by the geometry
   (run record Slice pin access at the fakeram pins), at both levels;
 - the key inputs' window: setup at SS on the key inputs is the top's worst
-  path (+12.6 ps base, +6.9 ps drop), because the derates act on the whole
-  insertion delay and the hold buffers on the key inputs spend the window
-  (run record Top closure);
-- the top's insertion delay, which the tree builder pads to match the
-  slices' own trees (run record Clock insertion delay and skew);
+  path (+12.6 ps base, +6.9 ps drop in run C, +11.3 and +8.1 ps in the study
+  builds), because their budget counts from a reference register with no
+  reconvergence credit, so the derates act on the whole insertion delay;
+- the top's insertion delay (target 450 ps at SS), its register skew and its
+  hold buffers (target 2,525), listed with their causes and attempts in
+  `signoff/pending` (run records Clock insertion delay and skew, Recovery of
+  clock latency, hold and repair buffers);
+- a `make signoff` of the flow after release 1.0, for release 1.1;
 - two surviving top mutants that no test within the specification can see
   (run record Bench: the unit slice in the top's draw);
 - the supply columns' via arrays break the deck's V5.M6.AUX.2, V6.M7.AUX.2
@@ -113,8 +147,9 @@ gds-top`, `make flat-timing`, `make xprop`, `make scan-flush`, `make
 clock-latency`, `make cell-origin`, `make handoff` (GDS, LEF, Liberty for
 each corner, netlists, SPEF and one SDC per mode in `build/handoff`) and
 `make signoff` (both revisions from a clean checkout to GDS, their sign-off
-runs and the own checks; run C took 3 h 6 min with four layout threads and
-`SIGNOFF_JOBS=8`, most of it the two tops' sign-off runs). The final drop is built from the
+runs and the own checks, the drop's layouts built beside the base's sign-off
+runs; run C took 3 h 6 min with four layout threads and `SIGNOFF_JOBS=8`,
+with the drop's layouts built ahead, most of it the two tops' sign-off runs). The final drop is built from the
 patches in `eco/` applied to a copy of the repository: `make drop-synth-slice`,
 `drop-route-slice`, `drop-route-top`, `drop-gds-top`, `drop-signoff` and the
 others in `mk/drop.mk` and `mk/drop-signoff.mk`. `make power-sources`
