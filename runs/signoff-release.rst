@@ -123,6 +123,37 @@ clock insertion delay of about 600 ps at SS, two surviving top mutants, and
 the supply columns' via arrays among the markers of rules that stock blocks
 break too.
 
+The tops' DRC also counts markers of rules that stock blocks break too, which
+sign-off notes and does not judge (285,370 in the base top of run C). By rule,
+counted from the deck's marker list of each run over all 632 windows, against
+run B, whose grid had single via stacks in place of the supply columns:
+
+============  ===========  ===========  ===========
+Rule          run B, base  run C, base  run C, drop
+============  ===========  ===========  ===========
+V5.M6.AUX.2   109,894      100,681      92,128
+V4.M5.AUX.2   77,722       77,944       77,608
+V2.M3.AUX.2   35,753       36,020       35,655
+M4.S.5        20,145       16,560       14,170
+V7.M8.AUX.2   12,895       16,158       16,111
+M1.S.2        12,803       13,049       12,863
+LIG.S.4-5     11,886       11,950       11,529
+M5.S.5        9,363        7,124        6,097
+V6.M7.AUX.2   0            4,312        4,312
+M4.S.3        758          725          769
+V1.S.4        639          590          323
+LIG.LISD.S.7  84           84           64
+M4.S.4        83           86           74
+V0.S.1        66           65           50
+GATE.S.1      0            0            44
+M1.S.6        13           13           7
+M1.S.4-5      9            9            10
+============  ===========  ===========  ===========
+
+The supply columns account for the 4,312 V6.M7.AUX.2 markers and about 3,300
+of the V7.M8.AUX.2 markers that run B did not have; V5.M6.AUX.2 fell by 9,213
+where the columns replaced the stacks.
+
 Run A, commit 8f370b1
 ---------------------
 
