@@ -41,18 +41,25 @@ reason = "reserved candidate flag, zero in the base revision; the final drop dri
 
 # the slice's own port budgets: 55% of the period outside for the command and candidate buses, half
 # the period for scan, from the top's budget split
+# The inputs carry a minimum input delay of 30 ps, which the top's registers guarantee (Specification,
+# Timing): 3.2% of the core period, and 0.32% of the shift period below.
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
-input_pct = [0.0, 50.0]
+input_pct = [3.2, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
+name = ["rst_n", "cmd_*", "scan_en", "test_mode", "scan_in*"]
+modes = ["shift"]
+input_pct = [0.32, 50.0]
+
+[[timing.port]]
 name = ["rst_n", "cmd_*"]
 modes = ["func"]
-input_pct = [0.0, 55.0]
+input_pct = [3.2, 55.0]
 
 [[timing.port]]
 name = ["cand_*", "evt_*"]

@@ -43,18 +43,25 @@ stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL declares the ports only"
 
 # port budgets as in the base slice
+# The inputs carry a minimum input delay of 30 ps, which the top's registers guarantee (Specification,
+# Timing): 3.2% of the core period, and 0.32% of the shift period below.
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
-input_pct = [0.0, 50.0]
+input_pct = [3.2, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
+name = ["rst_n", "cmd_*", "scan_en", "test_mode", "scan_in*"]
+modes = ["shift"]
+input_pct = [0.32, 50.0]
+
+[[timing.port]]
 name = ["rst_n", "cmd_*"]
 modes = ["func"]
-input_pct = [0.0, 55.0]
+input_pct = [3.2, 55.0]
 
 [[timing.port]]
 name = ["cand_*", "evt_*"]
