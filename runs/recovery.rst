@@ -34,12 +34,8 @@ Two causes gave most of run C's 27,206 repair cells. First, the layout
 tool's repair sharpens the edges of nets into and over the slices against
 crosstalk, which no sign-off limit asks for. On run C's global routes it
 flagged 10,280 nets and put 11,371 small buffers on them (median net length
-54 um)::
-
-  [INFO RSZ-9972] Found 10280 net(s) into or over blocks that need sharper edges.
-  [INFO RSZ-0038] Inserted 11371 buffers in 11082 nets.
-
-That repair is now off for the top (the repair hook, see the tools notes).
+54 um; the route stage's log lines are among the log excerpts of the tools
+notes). That repair is now off for the top (the repair hook, see the tools notes).
 Second, the timing-driven global placement kept the buffers of its own repair
 passes on the rough placement, 10,848 cells mostly on the merge tree and the
 broadcast, which no later step removed; the placement now keeps none
@@ -67,12 +63,8 @@ Hold buffers
 
 Hold margins. Every repair with a hold margin of zero or more pads every
 endpoint that meets hold narrowly, not only those that fail. At run C's
-route stage 68 failing endpoints took 2,203 buffers::
-
-  [INFO RSZ-0046] Found 68 endpoints with hold violations.
-  [INFO RSZ-0032] Inserted 2203 hold buffers.
-
-and at a margin of 0.5 ps the ECO stage put 2,249 buffers on a layout with two
+route stage 68 failing endpoints took 2,203 buffers (log excerpts of the
+tools notes), and at a margin of 0.5 ps the ECO stage put 2,249 buffers on a layout with two
 failing endpoints, leaving the worst at +4.4 ps. A margin of -0.01 ps still
 padded: the route stage of build I1's drop top added 1,742 buffers for two
 failing endpoints, where the same call at -0.1 ps added 277. The base top's
@@ -113,7 +105,11 @@ The partition's minimum budgets. The slice's command and scan inputs took a
 minimum input delay of 0 (607 hold buffers a slice on command inputs). They
 now take 30 ps, which the top guarantees and pads where its layout does not
 (Specification, Timing); the command inputs need no hold buffer, and flat
-timing passes in both modes and at both corners (below).
+timing passes in both modes and at both corners (below). The slice's
+sign-off configurations declared a minimum of zero, and CI's early run of the
+slice failed the sdc check on it (``input_delay/func: ... [0.03, 0.5187] ns
+as written at SS (min at most 0, ...)``); they now declare 3.2% of the core
+period and 0.32% of the shift period, and the check passes.
 
 The top's key and header ports and its cross-region paths. A port's budget
 counts from the reference register nearest the mean arrival, and no clock
@@ -167,7 +163,9 @@ buffers, slew and skew aims, estimation layer) gave 293.0 to 330.4 ps at the
 clock tree stage against 292.3 ps. The target of 450 ps at SS is missed and
 listed.
 
-Global routing added skew that the builder's 30 ps bound did not see: build
+A bound of 15 ps on the builder's skew gave the same tree as 30 ps on build
+I1's placement (27.4 ps by the builder, 263 hold buffers on global routes in
+both). Global routing added skew that the builder's 30 ps bound did not see: build
 I1's base top read 72.4 ps of register skew routed, where the builder had
 27.4 ps, with 183 um of its trunk on M4 and M5. The clock nets above the
 leaves are now held to M6 and M7 (61.6 ps on the same placement, 10.7 ps more
