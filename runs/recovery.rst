@@ -211,10 +211,14 @@ hold margin that the repairs give them: run C +12.6 ps (base) and +6.9 ps
 Not run
 -------
 
-- A whole ``make signoff`` of the new flow: DRC, LVS, IR, power, the bench on
-  the netlists and the equivalence check were not run on I1 or I2, except a
-  DRC and LVS run on the slice study build with the delay cells (DRC: only
-  the listed M4.S.2 rows, 94 markers on 50 windows; LVS passes).
+- A whole ``make signoff`` of the new flow: IR, power, the bench on the
+  netlists and the equivalence check were not run on I1 or I2. DRC and LVS
+  ran on the slice study build with the delay cells (DRC: only the listed
+  M4.S.2 rows, 94 markers on 50 windows; LVS passes) and on I2's base top
+  (DRC on all 632 windows: only the listed M4.S.2 rows, 330 markers, and
+  272,639 markers in 17 rules that stock blocks break too, among them
+  V6.M7.AUX.2 4,312 and V7.M8.AUX.2 15,815 at the supply columns; LVS
+  passes). The drop top and the slices of I1 had no DRC or LVS run.
 - Power: not read for the new flow, so the clock network's share before and
   after is given only for run C (top 2.95 of 16.3 mW of its own cells, slice
   0.85 of 2.2 mW).
