@@ -79,7 +79,9 @@ held to the upper layers. Its study builds (I1 for the slices at commit
 | flat timing setup / hold | +23.4 / +4.1, +18.3 / +5.0 ps | +18.2 / +3.8, +21.0 / +3.5 ps |
 
 The study figures come from `signoff run --only` slack, electrical (and
-clocks for the slices), flat timing and the own reports on those builds. No
+clocks for the slices), flat timing and the own reports on those builds; the
+study base top's DRC on all 632 windows holds only the listed M4.S.2 rows,
+and its LVS passes. No
 `make signoff` of this flow has run yet, so these are not release figures
 and nothing after 8554ded is a release. `make signoff` now builds the drop's
 layouts beside the base's sign-off runs; run C's 3 h 6 min had them built
