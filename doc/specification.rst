@@ -436,7 +436,12 @@ the top's route stage took 2,203 buffers for 68 failing endpoints. An ECO
 round that leaves hold below zero is followed by one with a margin of 2 ps,
 which leaves no miss. The slice keeps 10 ps of margin at its clock tree
 stage, because flat timing reads hold inside the slice a few ps worse than
-the slice's own run.
+the slice's own run. The top's ECO stage repairs against 10 ps of hold
+uncertainty and a slew limit of 250 ps, because sign-off's extraction reads
+long nets up to 28% slower than the layout's. Flat timing counts the port
+budgets from the mean over the slices' registers as well, which came 2.1 to
+13.5 ps (FF) before the top's on the study layouts, so the top's repairs
+count the key inputs 5 ps and the scan inputs 15 ps earlier for hold.
 
 Threshold voltage
 -----------------
