@@ -218,7 +218,10 @@ Not run
   (DRC on all 632 windows: only the listed M4.S.2 rows, 330 markers, and
   272,639 markers in 17 rules that stock blocks break too, among them
   V6.M7.AUX.2 4,312 and V7.M8.AUX.2 15,815 at the supply columns; LVS
-  passes). The drop top and the slices of I1 had no DRC or LVS run.
+  passes). On I2's drop top the same run holds only the listed M4.S.2 rows
+  (330) and 258,110 markers in 17 such rules, and on I1's slices only the
+  listed M4.S.2 rows (94 base, 88 drop, on 50 of 247 windows); LVS passes on
+  all three.
 - Power: not read for the new flow, so the clock network's share before and
   after is given only for run C (top 2.95 of 16.3 mW of its own cells, slice
   0.85 of 2.2 mW).

@@ -80,8 +80,8 @@ held to the upper layers. Its study builds (I1 for the slices at commit
 
 The study figures come from `signoff run --only` slack, electrical (and
 clocks for the slices), flat timing and the own reports on those builds; the
-study base top's DRC on all 632 windows holds only the listed M4.S.2 rows,
-and its LVS passes. No
+study tops' DRC on all 632 windows and the study slices' on 50 windows hold
+only the listed M4.S.2 rows, and LVS passes on all four. No
 `make signoff` of this flow has run yet, so these are not release figures
 and nothing after 8554ded is a release. `make signoff` now builds the drop's
 layouts beside the base's sign-off runs; run C's 3 h 6 min had them built
