@@ -62,28 +62,33 @@ arrival (see Interface, Port timing).
      - drop, SS
      - drop, FF
    * - ``clk``, the top's registers
-     - 597.3 / 612.9 / 629.2
-     - 365.9 / 380.0 / 392.6
-     - 580.4 / 599.7 / 624.1
-     - 358.1 / 370.4 / 382.8
+     - 591.3 / 625.9 / 662.3
+     - 368.5 / 389.9 / 419.3
+     - 627.3 / 656.9 / 683.1
+     - 388.1 / 407.0 / 427.8
    * - ``clk``, the slices' registers (slice pin and the slice's view)
-     - 600.1 / 610.9 / 622.6
-     - 377.1 / 383.8 / 389.9
-     - 606.0 / 613.0 / 620.0
-     - 379.1 / 381.3 / 385.0
+     - 624.2 / 637.4 / 659.1
+     - 391.7 / 402.1 / 420.4
+     - 648.7 / 662.9 / 679.0
+     - 399.2 / 409.8 / 418.7
    * - ``apb_pclk``, registers
-     - 253.2 / 258.5 / 268.3
-     - 146.3 / 151.3 / 157.7
-     - 208.0 / 221.0 / 227.7
-     - 122.1 / 131.6 / 136.6
+     - 361.9 / 381.8 / 391.2
+     - 215.6 / 231.8 / 238.3
+     - 300.0 / 320.5 / 339.9
+     - 180.0 / 192.8 / 201.5
 
 The figures are measured by ``make clock-latency`` on the extracted
-parasitics of the layouts that ``make signoff`` built at commit 3946dff
-(run record Make signoff from a clean checkout, run C), for both revisions.
-The chip must expect the registers of the block to see the ``clk`` edge
-about 613 ps after the pin at SS and 380 ps after it at FF in the base
-revision, and about 600 ps and 370 ps in the final drop. They change with any rebuild, and each
-revision's timing views state its own.
+parasitics of the layouts that ``make signoff`` built at commit b7a52ca
+(run record Make signoff from a clean checkout, run D, release 1.1), for
+both revisions. The chip must expect the registers of the block to see the
+``clk`` edge about 626 ps after the pin at SS and 390 ps after it at FF in
+the base revision, and about 657 ps and 407 ps in the final drop. Release 1.0
+gave about 613 and 380 ps (base) and 600 and 370 ps (drop). They change with
+any rebuild, and each revision's timing views state its own.
+The tree of ``apb_pclk`` reaches its registers later at SS than in release
+1.0: 381.8 against 258.5 ps mean in the base and 320.5 against 221.0 ps in
+the drop; the cause has not been studied. Its period is 10 ns and its port budgets count from its own mean
+arrival, so the APB port timing holds.
 
 Resets
 ------
@@ -159,11 +164,11 @@ characterized, so the IR results are estimates.
      - base revision
      - final drop
    * - power of a slice, the bench's workload
-     - 69.1 mW, of which 66.9 mW in the SRAM macros
-     - 69.4 mW
+     - 69.1 mW, of which 66.9 mW in the SRAM macros and 0.89 mW in the clock network
+     - 69.4 mW, of which 66.9 mW in the SRAM macros and 0.96 mW in the clock network
    * - power of the block, eight slices included
-     - 569.2 mW
-     - 573.4 mW
+     - 568.4 mW, of which 2.79 mW in the top's own clock network
+     - 573.2 mW, of which 3.12 mW in the top's own clock network
    * - static IR drop in a slice, of its 0.5% share
      - 0.22%
      - 0.22%
@@ -171,8 +176,8 @@ characterized, so the IR results are estimates.
      - 1.81% VDD, 1.26% VSS
      - 1.82% VDD, 1.27% VSS
 
-The figures come from run C of run record Make signoff from a clean
-checkout (commit 3946dff).
+The figures come from run D of run record Make signoff from a clean
+checkout (commit b7a52ca, release 1.1).
 
 Hand-off views
 --------------

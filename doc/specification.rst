@@ -454,9 +454,11 @@ Sizing
 
 The plan's estimates were 21,000 cells a slice and 15,000 for the logic of
 the top, 183,000 placed cells at N = 8. The layouts that ``make signoff``
-built at commit 3946dff hold 27,729 logic cells a slice and 56,439 at the
-top, so the planned size is corrected to about 278,000 placed cells (8 x
-27,729 + 56,439 = 278,271). Counted as sign-off counts them, the synthesized
+built at commit b7a52ca (run D of run record Make signoff from a clean
+checkout, release 1.1) hold 23,141 logic cells a slice and 42,045 at the
+top in the base revision, so the planned size is corrected to about 227,000
+placed cells (8 x 23,141 + 42,045 = 227,173); the final drop places 8 x
+24,564 + 40,046 = 236,558. Counted as sign-off counts them, the synthesized
 logic of all levels is 182,540 cells (8 x 19,967 + 22,804). N stays at 8,
 because the requirements name eight slices, eight candidates and 72 macros,
 so the estimate is corrected and not the design.
@@ -464,44 +466,45 @@ so the estimate is corrected and not the design.
 .. list-table::
    :header-rows: 1
 
-   * - Origin
+   * - Origin (base revision)
      - Slice
      - Top
    * - synthesis, scan flops included
      - 19,907
-     - 22,286
+     - 22,809
    * - port buffers
      - 990
-     - 1,072
+     - 1,104
    * - slew, capacitance and length repair
-     - 62
-     - 16,370
+     - 64
+     - 5,041
    * - other repair buffers and rebuilt logic
-     - 873
-     - 10,836
+     - 941
+     - 9,470
    * - hold buffers
-     - 5,565
-     - 5,054
+     - 900
+     - 2,822
    * - clock tree
-     - 332
-     - 821
+     - 339
+     - 799
    * - logic cells
-     - 27,729
-     - 56,439
+     - 23,141
+     - 42,045
 
-The slice's hold buffers stand mostly at its 1,364 macro inputs, where the
-typical-view models need about 50 ps of hold at every corner (an estimate).
-The top's repair buffers stand mostly on the merge tree and on the broadcast
-of the key and commands to the slices, which span the spine. Taps and fill
-are not counted. The counts come from ``make cell-origin`` in that run (run
-records Make signoff from a clean checkout, run C, and Sizing and the number
-of slices). The top's hold buffers fell from 10,022 to 5,797 between the
-layouts at f7b94ff and 8f370b1, whose only change to the slice was the ECO
-stage's contact round. That round moved the slice's timing views by at most
-0.02 ps, which was enough to change the top's timing-driven placement, and
-the clock tree built on the new placement was 83 ps shallower at SS and split
-later. Register-to-register hold paths were then derated over less unshared
-clock path (run record Recovery of clock latency, hold and repair buffers).
+The slice's hold buffers stand mostly at its SRAM inputs (768 of 900), where the typical-view models need about 50 ps of hold at every
+corner (an estimate). The top's repair buffers stand mostly on the merge
+tree and on the broadcast of the key and commands to the slices, which span
+the spine, and its hold buffers at the key inputs (899), the merge tree
+(789), the header builder (636) and the scan chains (442). Taps and fill are not counted. The counts come from ``make
+cell-origin`` in run D; run C of release 1.0 placed 8 x 27,729 + 56,439 =
+278,271, and the run record Recovery of clock latency, hold and repair
+buffers gives both runs by origin, level and revision. The top's hold buffers
+fell from 10,022 to 5,797 between the layouts at f7b94ff and 8f370b1, whose
+only change to the slice was the ECO stage's contact round. That round moved
+the slice's timing views by at most 0.02 ps, which was enough to change the
+top's timing-driven placement, and the clock tree built on the new placement
+was 83 ps shallower at SS and split later. Register-to-register hold paths
+were then derated over less unshared clock path (same run record).
 
 RTL freeze
 ----------

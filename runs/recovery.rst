@@ -6,10 +6,13 @@ Release 1.0 (run C of run record Make signoff from a clean checkout, commit
 5,565 hold buffers in each slice, 5,054 hold buffers and 27,206 repair cells
 at the top, and a top clock that reaches its registers 612.9 ps after the
 ``clk`` pin at SS. This record gives the causes by class, the fixes in the
-flow, and the figures of the study builds that judged them. The RTL, the
-outlines, the pins and the places of the slices and the SRAM macros are
-unchanged. No ``make signoff`` of the new flow has been run yet, so none of
-the figures below is a release figure.
+flow, and the figures of the study builds that judged them and of the release
+run. The RTL, the outlines, the pins and the places of the slices and the
+SRAM macros are unchanged. Run D of run record Make signoff from a clean
+checkout (commit b7a52ca, release 1.1) built and signed off the new flow;
+its layouts equal those of builds I1 (slices) and I2 (tops) below, cell for
+cell and in the flow's timing, so the study figures are also release
+figures, and the sign-off figures of the results table come from run D.
 
 Builds
 ------
@@ -176,53 +179,128 @@ registers come 2.1 to 13.5 ps (FF) after the slices' mean in flat timing.
 Results
 -------
 
-========================================  ===============  ===============  ===============  ===============
-Figure                                    run C, base      new, base        run C, drop      new, drop
-========================================  ===============  ===============  ===============  ===============
-slice logic cells                         27,729           23,141 (I1)      28,229           24,564 (I1)
-slice hold buffers                        5,565            900 (I1)         4,921            1,324 (I1)
-slice repair cells                        935              1,005 (I1)       1,644            1,295 (I1)
-slice setup / hold, sign-off (ps)         +97.9 / +6.9     +101.8 / +5.0    +60.5 / +7.1     +83.6 / +9.2
-slice registers, mean SS / FF (ps)        279.6 / 165.5    280.1 / 166.2    not read         294.2 / 174.5
-slice register skew, SS (ps)              27.4             27.9             not read         34.1
-top logic cells                           56,439           42,045 (I2)          57,973           40,046 (I2)
-top hold buffers                          5,054            2,822 (I2)         5,586            4,511 (I2)
-top repair cells                          27,206           14,511 (I2)          27,696           10,627 (I2)
-top clk registers, mean SS (ps)           612.9            625.9 (I2)         599.7            656.9 (I2)
-top register skew, SS (ps)                31.9             71.1 (I2)         not read         55.8 (I2)
-top setup / hold, sign-off (ps)           +12.6 / +5.0     +11.3 / +3.6           +6.9 / +4.0      +8.1 / +3.1
-flat timing setup / hold (ps)             +23.4 / +4.1     +18.2 / +3.8            +18.3 / +5.0     +21.0 / +3.5
-========================================  ===============  ===============  ===============  ===============
+Run C against run D (release 1.1). Cell counts come from ``make
+cell-origin``, clock figures from ``make clock-latency``, slack, power and
+IR from the sign-off runs, flat timing from ``make flat-timing``; the drop's
+own checks ran in the drop's copy of the same run.
 
-Sign-off figures of the new columns come from ``signoff run --only``
-slack, electrical and clocks (the slices of I1, passing all three) and slack
-and electrical (the tops of I2). Against the targets of this work: the
-slices' hold buffers (at most 2,780) and the tops' repair cells (at most
-18,100) are met in both revisions; the tops' hold buffers (at most 2,525),
-the mean clock arrival of 450 ps and the register skew of run C are not. The
-tops' hold buffers and skew follow the tree that each placement gets: on run
-C's placement the same flow gave 2,096 hold buffers and 619.2 ps, and on
-I1's placement of the drop 2,638 before the inputs' hold margins were added. The key inputs' window at the top is the
-setup slack of ``key_data`` at SS in the top's own sign-off run and the
-hold margin that the repairs give them: run C +12.6 ps (base) and +6.9 ps
-(drop) with the 5 ps hold margin of every endpoint; build I2 +11.3 ps and
-+8.1 ps with 5 ps on the key inputs alone.
+=======================================  ================  =============  ===============  =============
+Figure                                   run C, base       run D, base    run C, drop      run D, drop
+=======================================  ================  =============  ===============  =============
+slice logic cells                        27,729            23,141         28,229           24,564
+slice hold buffers (at most 2,780)       5,565             900            4,921            1,324
+slice repair cells                       935               1,005          1,644            1,295
+slice setup / hold, sign-off (ps)        +97.9 / +6.9      +101.8 / +5.0  +60.5 / +7.1     +83.6 / +9.2
+slice registers, mean SS / FF (ps)       279.6 / 165.5     280.1 / 166.2  not read         294.2 / 174.5
+slice register skew, SS (ps)             27.4              27.9           not read         34.1
+top logic cells                          56,439            42,045         57,973           40,046
+top hold buffers (at most 2,525, 2,793)  5,054             2,822 (miss)   5,586            4,511 (miss)
+top repair cells (at most 18,100)        27,206            14,511         27,696           10,627
+top clk registers, mean SS (450 ps)      612.9             625.9 (miss)   599.7            656.9 (miss)
+top clk registers, mean FF (ps)          380.0             389.9          370.4            407.0
+top register skew, SS (run C's)          31.9              71.1 (miss)    not read         55.8 (miss)
+top setup / hold, sign-off (ps)          +12.6 / +5.0      +11.3 / +3.6   +6.9 / +4.0      +8.1 / +3.1
+flat timing setup / hold (ps)            +23.4 / +4.1      +18.2 / +3.8   +18.3 / +5.0     +21.0 / +3.5
+key inputs, setup SS / hold FF (ps)      +12.6 / not read  +11.3 / +8.1   +6.9 / not read  +8.1 / +18.8
+power, slice / block (mW)                69.1 / 569.2      69.1 / 568.4   69.4 / 573.4     69.4 / 573.2
+clock network, slice (mW of cells)       0.85 of 2.2       0.89 of 2.20   not read         0.96 of 2.51
+clock network, top's own (mW of cells)   2.95 of 16.3      2.79 of 15.76  not read         3.12 of 18.04
+static IR, slice / top VDD (%)           0.22 / 1.81       0.22 / 1.81    0.22 / 1.82      0.22 / 1.82
+placed logic cells, N = 8                278,271           227,173        283,805          236,558
+latency, key to header (cycles)          14                14             14               14
+=======================================  ================  =============  ===============  =============
+
+Against the targets of this work: the slices' hold buffers (at most 2,780)
+and the tops' repair cells (at most 18,100) are met in both revisions; the
+tops' hold buffers (at most half of run C's: 2,525 and 2,793), the mean clock
+arrival of 450 ps and the register skew of run C are missed in both, and
+each stands in ``signoff/pending`` with its best figure and what limits it.
+The tops' hold buffers and skew follow the tree that each placement gets: on
+run C's placement the same flow gave 2,096 hold buffers and 619.2 ps, and on
+I1's placement of the drop 2,638 before the inputs' hold margins were added.
+The latency stays at 14 cycles in both revisions (bench, at most 17).
+
+The key inputs' window is the worst setup slack over the ``key_data``
+endpoints at SS and the worst hold slack over them at FF, read from the
+per-endpoint slack tables of the top's sign-off runs. In run D it is +11.3 /
++8.1 ps (base) and +8.1 / +18.8 ps (drop); in run C the setup side was +12.6
+and +6.9 ps and the hold side was not read. The window does not widen,
+because the insertion delay did not fall: the budget of 302 ps less the
+register's setup time is what the derates on the whole insertion delay
+leave (run record Top closure), and the key registers of run D see
+``clk`` at 616.7 ps (base) at SS on mean, where run C's top registers saw it
+at 612.9 ps.
+
+The clock network's power is sign-off's figure for the cells that drive a
+clock net (tree buffers and clock gates), against the power of all standard
+cells of that level, from the bench's workload at TT; the slice's total
+includes its nine SRAM macros and the block's the eight slices. Run C's
+figures were read from its power tables in the same way; the drop's were not
+read in run C.
+
+Placed cells by origin
+----------------------
+
+``make cell-origin`` on the final databases of run C and run D (the drop's
+with the databases of the drop's build folder):
+
+=====================================  =======  =======  =======  =======  =======  =======  =======  =======
+Origin                                 slice,   slice,   top,     top,     slice,   slice,   top,     top,
+                                       C base   D base   C base   D base   C drop   D drop   C drop   D drop
+=====================================  =======  =======  =======  =======  =======  =======  =======  =======
+synthesis, scan flops included         19,907   19,907   22,286   22,809   20,300   20,574   22,810   23,002
+port buffers                           990      990      1,072    1,104    991      991      1,071    1,062
+slew, capacitance and length repair    62       64       16,370   5,041    68       65       16,919   10,057
+other repair buffers, rebuilt logic    873      941      10,836   9,470    1,576    1,230    10,777   570
+hold buffers                           5,565    900      5,054    2,822    4,921    1,324    5,586    4,511
+clock tree                             332      339      821      799      373      380      810      844
+logic cells                            27,729   23,141   56,439   42,045   28,229   24,564   57,973   40,046
+=====================================  =======  =======  =======  =======  =======  =======  =======  =======
+
+At N = 8, run D places 8 x 23,141 + 42,045 = 227,173 logic cells in the
+base and 8 x 24,564 + 40,046 = 236,558 in the drop, against 278,271 and
+283,805 in run C. By the bus table of ``make cell-origin``, run D's base top
+holds 899 hold buffers at the key inputs, 789 on the merge tree, 636 at the
+header builder and outputs and 442 on the scan chains, and the slice 768 of
+its 900 at the SRAM inputs; the drop top's 4,511 are 1,483 at the
+header builder, 1,176 at the key inputs, 1,123 on the merge tree and 588 on
+the scan chains.
+
+Common path of the worst paths
+------------------------------
+
+Read from the routed tops' final timing reports of run D (the layout tool's
+timing on its own extraction, paths with their clock paths expanded):
+
+- Worst setup, both tops: a key input, ``key_data[98]`` to
+  ``u_key.key[98]`` (base, +14.5 ps in the flow, +11.3 ps in sign-off) and
+  ``key_data[54]`` to ``u_key.key[54]`` (drop). The input's budget counts
+  from the reference register ``u_merge_pair0.win_payload[474]``, whose
+  clock path shares its first 15 of 21 pins with the key register's (the
+  tree down to ``clkbuf_13_5_0_clk`` at 511.0 ps of 665.9 ps at SS, base; 11
+  pins, to 455.2 ps of 705.2 ps, in the drop), but the credit for that common path
+  is 0.00 ps, since a budget's reference pin takes no clock reconvergence
+  credit. The derates act on the whole insertion delay.
+- Worst hold at FF among ``clk`` registers, base: ``u_delay.tag_stage[10][1]``
+  to ``u_delay.tag_stage[11][1]`` (+4.6 ps). Launch and capture share the
+  first 14 pins of the tree, down to ``clkbuf_leaf_8_clk`` at 279.0 ps of
+  368.4 ps, and part into branches of six buffers each (89.5 ps early on the
+  launch side, 107.4 ps late on the capture side); the common path gives
+  37.8 ps of credit. In the drop,
+  ``u_merge_pair0.win_payload[434]`` to ``win_payload[529]`` shares 16 pins,
+  down to the first buffer behind a clock gate at 350.6 ps of 383.4 ps (47.8
+  ps of credit).
+- The worst hold of the whole top (sign-off, FF) is a scan chain path between
+  two register stages of ``u_apb`` on ``apb_pclk`` (+3.6 ps): launch and
+  capture share seven pins, to ``clkbuf_leaf_3_apb_pclk`` at 155.8 ps, and
+  part through two clock gates (22.3 ps of credit). In the drop it is
+  ``u_apb.apb_pready`` to a stage register's scan input (+3.1 ps), also on
+  ``apb_pclk``.
 
 Not run
 -------
 
-- A whole ``make signoff`` of the new flow: IR, power, the bench on the
-  netlists and the equivalence check were not run on I1 or I2. DRC and LVS
-  ran on the slice study build with the delay cells (DRC: only the listed
-  M4.S.2 rows, 94 markers on 50 windows; LVS passes) and on I2's base top
-  (DRC on all 632 windows: only the listed M4.S.2 rows, 330 markers, and
-  272,639 markers in 17 rules that stock blocks break too, among them
-  V6.M7.AUX.2 4,312 and V7.M8.AUX.2 15,815 at the supply columns; LVS
-  passes). On I2's drop top the same run holds only the listed M4.S.2 rows
-  (330) and 258,110 markers in 17 such rules, and on I1's slices only the
-  listed M4.S.2 rows (94 base, 88 drop, on 50 of 247 windows); LVS passes on
-  all three.
-- Power: not read for the new flow, so the clock network's share before and
-  after is given only for run C (top 2.95 of 16.3 mW of its own cells, slice
-  0.85 of 2.2 mW).
-- The drop's clock latency report of run C (its slice figures) was not read.
+- The drop's clock latency figures of run C (its slice's) were not read, nor
+  the drop's clock power in run C.
+- Run C's key inputs' hold slack at FF was not read; its worst hold over all
+  endpoints (+5.0 ps base, +4.0 ps drop) bounds it from below.

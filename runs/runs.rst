@@ -479,3 +479,43 @@ views and is an estimate.
      - not run; 0 router violations
      - 40,046 cells
      - Recovery of clock latency, hold and repair buffers
+   * - make signoff at b7a52ca (run D, release 1.1), slice
+     - slice
+     - sign-off
+     - +101.8
+     - 0.0
+     - +5.0
+     - 0
+     - M4.S.2 x94 (tool row); IR 0.22%
+     - 23,141 cells
+     - Make signoff from a clean checkout
+   * - make signoff at b7a52ca (run D, release 1.1), top
+     - top
+     - sign-off
+     - +11.3
+     - 0.0
+     - +3.6
+     - 0
+     - M4.S.2 x330 (tool row); IR 1.81%
+     - 42,045 cells
+     - Make signoff from a clean checkout
+   * - make signoff at b7a52ca (run D, release 1.1), drop slice
+     - slice
+     - sign-off
+     - +83.6
+     - 0.0
+     - +9.2
+     - 0
+     - M4.S.2 x88 (tool row); IR 0.22%
+     - 24,564 cells
+     - Make signoff from a clean checkout
+   * - make signoff at b7a52ca (run D, release 1.1), drop top
+     - top
+     - sign-off
+     - +8.1
+     - 0.0
+     - +3.1
+     - 0
+     - M4.S.2 x330 (tool row); IR 1.82%
+     - 40,046 cells
+     - Make signoff from a clean checkout

@@ -1,19 +1,183 @@
 Make signoff from a clean checkout
 ==================================
 
-Three runs of ``make signoff`` on fresh clones, each with ``build/`` linked
+Four runs of ``make signoff`` on fresh clones, each with ``build/`` linked
 to an empty folder, four layout threads and ``SIGNOFF_JOBS=8``, with no other
 sign-off run of a top beside them.
 
-- Run C, commit 3946dff, the release run: the whole target, both revisions,
-  11,190 s (3 h 6 min). It is the run behind the README's figures and
-  release 1.0.
+- Run D, commit b7a52ca, the release run of 1.1: the whole target, both
+  revisions, from a clean checkout with nothing built ahead, 8,674 s (2 h 25
+  min). It is the run behind the README's figures and release 1.1.
+- Run C, commit 3946dff, the release run of 1.0: the whole target, both
+  revisions, 11,190 s (3 h 6 min), with the drop's layouts built ahead.
 - Run A, commit 8f370b1: the whole target, both revisions, 11,595 s.
 - Run B, commit ab60508, which moves the top grid's via stacks at the slices'
   centre lines (run record Top: via stacks at the slices' centre lines): the
   base revision's steps alone, ``make signoff SIGNOFF_JOBS=8
   DROP_SIGNOFF_STEPS=``, because a second run of both revisions would not
   have ended within the session.
+
+Run D, commit b7a52ca (release 1.1)
+-----------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` on a fresh clone of commit b7a52ca, with
+``build/`` linked to an empty folder and four layout threads, nothing built
+ahead and no other sign-off run beside it. The drop's layouts were built by
+the target itself, beside the base's sign-off runs. The whole target took
+8,674 s (2 h 25 min). The layouts of the run match the study builds of
+the same flow: the slices' final databases have the cell counts and flow
+timing of build I1, and the tops' those of build I2 (run record Recovery of
+clock latency, hold and repair buffers), and the slice views that the run
+built equal the committed ones of both revisions. Release 1.1 is the commit
+that records this run. After b7a52ca it changes only the README, ``doc/``,
+``runs/``, the layout pictures and the texts of the rows of
+``signoff/pending``, which now name run D's figures; sign-off matches those
+rows by their keys. ``runs/signoff.csv`` holds the run's own rows.
+
+Verdicts (last lines of the four sign-off reports)::
+
+  SIGNOFF OPEN scc_slice (not signed off): 27 passed; open: drc, goals; not applicable: frozen, antenna, levels, faults, record
+  SIGNOFF OPEN scc (not signed off): 27 passed; open: drc, levels; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF OPEN scc_slice-drop (not signed off): 27 passed; open: drc, goals; not applicable: lock, antenna, levels, faults, record
+  SIGNOFF OPEN scc-drop (not signed off): 27 passed; open: drc, levels; not applicable: lock, antenna, rebuilt, faults, record
+
+These are the verdicts of run C. Every open item is a listed row of
+``signoff/pending`` or follows from one: drc is M4.S.2 at the fakeram
+abstracts' pins (slices 94 and 88 markers on 50 of their 247 windows,
+tops 330 each on all 632 windows, all inside the slice instances; a
+tool row), goals is the slice's die area (23,543 um2 against 17,500), and
+each top's levels item is open because its slice's run is open.
+
+Excerpts of the base top's report::
+
+  PASS  equiv        6 of 6 items passed, 64 s
+  PASS  power        4 of 4 items passed, 447 s
+  PASS  lvs          7 of 7 items passed, 618 s
+  PASS  gatesim      24 of 24 items passed, 704 s
+  PASS  ir           2 of 2 items passed, 1139 s
+  PASS  routing      6 of 6 items passed, 1394 s
+  PASS  mutants      2 of 2 items passed, 1710 s
+  OPEN  drc          3 of 4 items passed, 2945 s
+          fail rule/M4.S.2: 330 of 'Min. horizontal spacing between M4 : 40nm' [...] [open: tool: ...]
+          note: the deck ran on 632 of the die's 3160 windows; --seed draws others
+          note: 272639 markers lie in 17 rules that stock blocks break too, and are not judged
+  pass drop/VDD: 1.8071 % (at most 2.5), 12.6 mV at u_slice1 (93.18, 62.64)
+  pass drop/VSS: 1.2627 % (at most 2.5), 8.84 mV at u_slice2 (293.196, 331.014)
+
+Figures of the four runs (sign-off's slack, power, IR and size checks;
+slack in ps, func mode):
+
+================================  =============  ============  ============  ============
+figure                            slice, base    top, base     slice, drop   top, drop
+================================  =============  ============  ============  ============
+setup, SS                         +101.8         +11.3         +83.6         +8.1
+hold, FF                          +5.0           +3.6          +9.2          +3.1
+hold, SS                          +9.5           +18.3         +21.6         +12.7
+setup, shift, SS                  +4,177.9       +197.7        +4,185.6      +191.2
+worst setup path                  macro read     key_data[98]  scan_en to a  key_data[39]
+                                  to a register  to u_key.key  clock gate    to u_key.key
+power, bench workload             69.1 mW        568.4 mW      69.4 mW       573.2 mW
+clock network power               0.89 mW        2.79 mW       0.96 mW       3.12 mW
+static IR, VDD / VSS              0.22/0.22%     1.81/1.26%    0.22/0.22%    1.82/1.27%
+placed logic cells                23,141         42,045        24,564        40,046
+synthesized logic cells           19,967         22,804        20,722        23,113
+bench, gate simulation            15, 24 of 24   16, 24 of 24  15, 24 of 24  16, 24 of 24
+coverage, lines / branches        100 / 100%     100 / 99.4%   100 / 100%    100 / 99.5%
+mutants, all / control            30/30, 20/20   30/30, 18/20  30/30, 20/20  30/30, 18/20
+================================  =============  ============  ============  ============
+
+The clock network's power is sign-off's figure for the cells that drive a
+clock net: in the slices 0.89 of 2.20 mW (base) and 0.96 of 2.51 mW (drop)
+of standard cells, the rest of each slice's power in its SRAM macros; at the
+tops 2.79 of the 15.76 mW (base) and 3.12 of the 18.04 mW (drop) of the
+top's own cells, beside the eight slices.
+
+Own checks of run D: every step passed except
+``outline-utilization-slice`` (26.59% against 49 to 51%, listed). The
+sign-off steps end as FAIL in the step table because only SIGNOFF PASS
+passes a step there; their verdicts are the OPEN lines above. Flat timing
+across the hierarchy (``make flat-timing`` and the drop's, slack in ps):
+
+==============  ============  ============  ============  ============
+revision        func SS       func FF       shift SS      shift FF
+                setup/hold    setup/hold    setup/hold    setup/hold
+==============  ============  ============  ============  ============
+base            +18.2/+15.2   +143.3/+3.8   +161.5/+15.2  +503.1/+3.8
+drop            +21.0/+10.3   +140.1/+3.5   +212.6/+10.3  +492.6/+3.5
+==============  ============  ============  ============  ============
+
+SLVT share: base slice 1.35%, top 19.37%; drop slice 2.50%, top
+14.48% (at most 28%). Floorplan checks of both revisions pass, and the
+drop holds every slice and SRAM macro in its base place. Scan flush passes
+at both levels of both revisions, and so do the four-state runs. Clock
+latency at ``clk`` (``make clock-latency``, mean over the top's registers):
+base 625.9 ps (SS) and 389.9 ps (FF), register skew 71.1 ps at SS; drop
+656.9 ps and 407.0 ps, register skew 55.8 ps.
+
+After the run, ``make handoff`` and ``make drop-handoff`` in the same clone
+wrote 14 views each, and ``make readme-picture`` the README's pictures from
+the base layouts.
+
+Step times of run D (s): gds-slice 357, gds-top 636, slice sign-off 670,
+top sign-off 2,950, base own checks 237; beside the base's
+sign-off runs the drop's layouts (drop-gds-slice 207, drop-gds-top 589);
+drop slice sign-off 707, drop top sign-off 2,872, drop own checks
+240.
+
+Listed misses of run D, each with its figure and cause:
+
+- the slice's die-area goal: 23,543 um2 against 17,500 um2, and the
+  outline's utilization of 26.6% against 50%: the 50% outline did not route
+  with the planned macro row (run records Slice placement 01 to 03, Slice
+  routing study); the outline is frozen and the goal needs the customer. The
+  tops' levels items are open because of it.
+- M4.S.2 at the fakeram abstracts' signal pins, 24 nm against 40 nm between
+  the pin and the abstract's own supply bar (run record Slice pin access at
+  the fakeram pins): a tool row at both levels.
+- The recovery targets that three attempts missed: the top's mean ``clk``
+  arrival (625.9 and 656.9 ps at SS against 450 ps), its register skew
+  (71.1 and 55.8 ps against run C's 31.9 ps) and its hold buffers (2,822
+  and 4,511 against 2,525 and 2,793); these are rows of ``signoff/pending``
+  that no sign-off check reads (run record Recovery of clock latency, hold
+  and repair buffers).
+
+Weaknesses that pass their limits and stay listed: the key inputs' setup
+window (+11.3 ps base, +8.1 ps drop, the tops' worst paths), the
+tops' clock insertion delay of about 630 ps at SS, the later ``apb_pclk``
+tree (381.8 ps mean at SS against 258.5 ps in run C, cause not studied), two
+surviving top mutants, and the supply columns' via arrays among the markers
+of rules that stock blocks break too.
+
+The tops' DRC markers of rules that stock blocks break too, which sign-off
+notes and does not judge, by rule over all 632 windows (272,639 in the base
+top of run D and 258,110 in the drop's), against run C:
+
+============  ===========  ===========  ===========  ===========
+Rule          run C, base  run C, drop  run D, base  run D, drop
+============  ===========  ===========  ===========  ===========
+V5.M6.AUX.2   100,681      92,128       92,141       82,016
+V4.M5.AUX.2   77,944       77,608       77,038       76,785
+V2.M3.AUX.2   36,020       35,655       35,567       35,356
+V7.M8.AUX.2   16,158       16,111       15,815       15,746
+M4.S.5        16,560       14,170       14,112       11,463
+M1.S.2        13,049       12,863       13,175       13,756
+LIG.S.4-5     11,950       11,529       11,966       12,083
+M5.S.5        7,124        6,097        7,135        5,272
+V6.M7.AUX.2   4,312        4,312        4,312        4,312
+M4.S.3        725          769          706          696
+V1.S.4        590          323          374          375
+LIG.LISD.S.7  84           64           84           64
+M4.S.4        86           74           75           53
+V0.S.1        65           50           65           64
+M1.S.4-5      9            10           56           46
+GATE.S.1      0            44           11           11
+M1.S.6        13           7            7            12
+============  ===========  ===========  ===========  ===========
+
+The supply columns' 4,312 V6.M7.AUX.2 markers are the same in all four
+tops; V5.M6.AUX.2 fell by 8,540 (base) and 10,112 (drop) against run C; the
+cause was not studied.
+
 
 Run C, commit 3946dff (release 1.0)
 -----------------------------------
@@ -64,22 +228,22 @@ Excerpts of the base top's report::
 Figures of the four runs (sign-off's slack, power, IR and size checks;
 slack in ps, func mode):
 
-================================  ============  ============  ============  ============
-figure                            slice, base   top, base     slice, drop   top, drop
-================================  ============  ============  ============  ============
-setup, SS                         +97.9         +12.6         +60.5         +6.9
-hold, FF                          +6.9          +5.0          +7.1          +4.0
-hold, SS                          +18.2         +22.3         +17.4         +18.8
-worst setup path                  scan_en to a  key_data[101] scan_en to a  key_data[43]
-                                  clock gate    to u_key.key  clock gate    to u_key.key
-power, bench workload             69.1 mW       569.2 mW      69.4 mW       573.4 mW
-static IR, VDD / VSS              0.22/0.22%    1.81/1.26%    0.22/0.22%    1.82/1.27%
-placed logic cells                27,729        56,439        28,229        57,973
-synthesized logic cells           19,967        22,804        20,722        23,113
-bench, gate simulation            15, 24 of 24  16, 24 of 24  15, 24 of 24  16, 24 of 24
-coverage, lines / branches        100 / 100%    100 / 99.4%   100 / 100%    100 / 99.5%
-mutants, all / control            30/30, 20/20  30/30, 18/20  30/30, 20/20  30/30, 18/20
-================================  ============  ============  ============  ============
+================================  ============  =============  ============  ============
+figure                            slice, base   top, base      slice, drop   top, drop
+================================  ============  =============  ============  ============
+setup, SS                         +97.9         +12.6          +60.5         +6.9
+hold, FF                          +6.9          +5.0           +7.1          +4.0
+hold, SS                          +18.2         +22.3          +17.4         +18.8
+worst setup path                  scan_en to a  key_data[101]  scan_en to a  key_data[43]
+                                  clock gate    to u_key.key   clock gate    to u_key.key
+power, bench workload             69.1 mW       569.2 mW       69.4 mW       573.4 mW
+static IR, VDD / VSS              0.22/0.22%    1.81/1.26%     0.22/0.22%    1.82/1.27%
+placed logic cells                27,729        56,439         28,229        57,973
+synthesized logic cells           19,967        22,804         20,722        23,113
+bench, gate simulation            15, 24 of 24  16, 24 of 24   15, 24 of 24  16, 24 of 24
+coverage, lines / branches        100 / 100%    100 / 99.4%    100 / 100%    100 / 99.5%
+mutants, all / control            30/30, 20/20  30/30, 18/20   30/30, 20/20  30/30, 18/20
+================================  ============  =============  ============  ============
 
 Own checks of run C: every step passed except ``outline-utilization-slice``
 (26.59% against 49 to 51%, listed). The sign-off steps end as FAIL in the
@@ -175,14 +339,14 @@ top, drop         SIGNOFF FAIL: 27 passed; failed: levels; open: drc (M4.S.2 of
 
 Timing on extracted parasitics, func mode (sign-off slack check, ps):
 
-=============  ===========  ===========  ===========  ===========
+=============  ===========  ===========  ===========  =======================
 level          setup SS     hold FF      hold SS      worst setup path
-=============  ===========  ===========  ===========  ===========
+=============  ===========  ===========  ===========  =======================
 slice, base    +97.9        +6.9         +18.2        scan_en to a clock gate
 top, base      +13.0        +4.9         +18.3        key_data to u_key.key
 slice, drop    +60.5        +7.1         +17.4        scan_en to a clock gate
 top, drop      +3.8         +4.0         +20.5        key_data to u_key.key
-=============  ===========  ===========  ===========  ===========
+=============  ===========  ===========  ===========  =======================
 
 The top's DRC read every one of its 632 windows in both revisions. It found
 no marker of M6.W.2 or V7.M7.EN.1, the grid's stacked-via rules that the run
@@ -216,13 +380,13 @@ Own checks of run A: every step passed except ``outline-utilization-slice``
 (26.59% against 49 to 51%, listed). Flat timing across the hierarchy
 (``make flat-timing``, slack in ps):
 
-==============  ==========  ==========  ==========  ==========
-revision        func SS     func FF     shift SS    shift FF
-                setup/hold  setup/hold  setup/hold  setup/hold
-==============  ==========  ==========  ==========  ==========
-base            +12.6/+18.5 +145.5/+5.3 +131.9/+18.5 +440.6/+5.3
-drop            +24.3/+14.9 +133.8/+4.0 +167.3/+14.9 +452.2/+4.0
-==============  ==========  ==========  ==========  ==========
+==============  ===========  ===========  ============  ===========
+revision        func SS      func FF      shift SS      shift FF
+                setup/hold   setup/hold   setup/hold    setup/hold
+==============  ===========  ===========  ============  ===========
+base            +12.6/+18.5  +145.5/+5.3  +131.9/+18.5  +440.6/+5.3
+drop            +24.3/+14.9  +133.8/+4.0  +167.3/+14.9  +452.2/+4.0
+==============  ===========  ===========  ============  ===========
 
 Clock latency at ``clk`` (``make clock-latency``, mean over the top's
 registers): base 590.7 ps (SS) and 365.2 ps (FF), skew 24.9 ps at SS; drop
@@ -241,20 +405,20 @@ a fresh clone of ab60508. The top's sign-off run ended after this record
 was first committed; its own checks had not ended when it was last
 updated.
 
-================  ===============================================================
+================  ===========================================================================================================================
 level             verdict
-================  ===============================================================
+================  ===========================================================================================================================
 slice, base       SIGNOFF OPEN: 27 passed; open: drc (M4.S.2, tool row), goals
                   (die area)
 top, base         SIGNOFF FAIL: 26 passed; failed: ir (VDD 3.68%, VSS 3.09%); open: drc (M4.S.2 of the slices, tool row, 348 markers), levels
-================  ===============================================================
+================  ===========================================================================================================================
 
 The slice's layout is the same as in run A (same inputs, same thread
 count), and so are its figures. The top's:
 
-=====================================  ==================================
+=====================================  =================================================================
 figure                                 run B
-=====================================  ==================================
+=====================================  =================================================================
 setup, func, SS / hold, func, FF       +6.9 / +7.1 ps
 hold, func, SS                         +22.4 ps
 worst setup path                       key_data[154] to u_key.key[154]
@@ -264,6 +428,6 @@ power, eight slices included           569.5 mW
 flat timing, func SS setup / FF hold   not yet run
 clock latency at clk, SS / FF          not yet run
 placed cells of the top                56,617 (flow: setup +2.8 ps, hold +1.9 ps after one ECO round)
-=====================================  ==================================
+=====================================  =================================================================
 
 Own checks of run B: not yet run when this record was committed.

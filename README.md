@@ -13,18 +13,20 @@ slice `scc_slice` placed eight times, with 72 SRAM macros.
 
 The top routed at 787.32 x 393.66 um with its eight slices, two rows facing
 the spine that holds the top's logic, as `make signoff` built it at commit
-3946dff (run C of run record Make signoff from a clean checkout, the
-release run). `doc/images/scc_slice_route.png` shows one slice; both
-pictures are reduced from the route stage's pictures of that run.
+b7a52ca (run D of run record Make signoff from a clean checkout, the release
+run of 1.1). `doc/images/scc_slice_route.png` shows one slice; both pictures
+are reduced from the route stage's pictures of that run's base layouts.
 
 ## Targets and results
 
-Every figure below comes from run C of run record Make signoff from a clean
+Every figure below comes from run D of run record Make signoff from a clean
 checkout: the whole `make signoff` of both revisions on a clean clone of
-commit 3946dff. Release 1.0 is commit 8554ded, which records that run; it
-differs from 3946dff only in the README, the documents under `doc/` and the
-run records under `runs/`, which no step of `make signoff` reads except
-`runs/signoff.csv`, and that file holds the run's own rows.
+commit b7a52ca. Release 1.1 is the commit that records that run; it
+differs from b7a52ca only in the README, the documents under `doc/`, the run
+records under `runs/`, the layout pictures and the texts of the rows of
+`signoff/pending`, which now name run D's figures (sign-off matches the rows
+by their keys); no step of `make signoff` reads the others except
+`runs/signoff.csv`, and that file holds the run's own rows. Release 1.0 is commit 8554ded (run C).
 
 | Target | Limit | Base revision | Final drop |
 |---|---|---|---|
@@ -35,9 +37,9 @@ run records under `runs/`, which no step of `make signoff` reads except
 | testbench | pass | 16 of 16 (top), 15 of 15 (slice), gatesim 24 of 24 at both levels | 16 of 16 (top), 15 of 15 (slice), gatesim 24 of 24 at both levels |
 | coverage, lines and branches | 90% | top 100% and 99.4%, slice 100% and 100% | top 100% and 99.5%, slice 100% and 100% |
 | mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | slice 30 of 30 and 20 of 20, top 30 of 30 and 18 of 20 |
-| slice setup (SS) / hold (FF) | at least 0 | +97.9 ps / +6.9 ps | +60.5 ps / +7.1 ps |
-| top setup (SS) / hold (FF), both modes | at least 0 | +12.6 ps / +5.0 ps | +6.9 ps / +4.0 ps |
-| flat timing, both modes and corners | no negative slack | setup +23.4 ps, hold +4.1 ps | setup +18.3 ps, hold +5.0 ps |
+| slice setup (SS) / hold (FF) | at least 0 | +101.8 ps / +5.0 ps | +83.6 ps / +9.2 ps |
+| top setup (SS) / hold (FF), both modes | at least 0 | +11.3 ps / +3.6 ps | +8.1 ps / +3.1 ps |
+| flat timing, both modes and corners | no negative slack | setup +18.2 ps, hold +3.8 ps | setup +21.0 ps, hold +3.5 ps |
 | slew, capacitance, fanout | Liberty and SDC limits | pass, both levels | pass, both levels |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.22%, top 1.81% VDD, 1.26% VSS | slice 0.22%, top 1.82% VDD, 1.27% VSS |
 | DRC | no rule beyond a stock block's | only M4.S.2 at the fakeram pins (tool row), both levels | only M4.S.2 at the fakeram pins (tool row), both levels |
@@ -46,46 +48,44 @@ run records under `runs/`, which no step of `make signoff` reads except
 | slices and SRAM macros in their base places | unchanged | n/a | pass, both levels |
 | slice outline | 1.5:1 at 50% of the scan netlist (goal 17,500 um2) | 187.92 x 125.28 um, 23,543 um2, 26.6% (miss) | same outline |
 | top outline | 2:1, channels at most 12 um | 787.32 x 393.66 um, channels 11.88 um | same outline |
-| SLVT share | at most 28% of cells | slice 1.2%, top 13.2% | slice 2.0%, top 9.2% |
-| cells, N = 8 | about 183,000 | 182,540 synthesized logic cells at all levels; placed 8 x 27,729 + 56,439 = 278,271 | 20,722 logic cells a slice and 23,113 at the top; placed 8 x 28,229 + 57,973 = 283,805 |
-| power (the bench's workload) | stated | slice 69.1 mW, block 569.2 mW | slice 69.4 mW, block 573.4 mW |
-| clock at the registers after the `clk` pin | stated | 612.9 ps (SS), 380.0 ps (FF) | 599.7 ps (SS), 370.4 ps (FF) |
+| SLVT share | at most 28% of cells | slice 1.4%, top 19.4% | slice 2.5%, top 14.5% |
+| cells, N = 8 | about 183,000 | 182,540 synthesized logic cells at all levels; placed 8 x 23,141 + 42,045 = 227,173 | 20,722 logic cells a slice and 23,113 at the top; placed 8 x 24,564 + 40,046 = 236,558 |
+| power (the bench's workload) | stated | slice 69.1 mW, block 568.4 mW | slice 69.4 mW, block 573.2 mW |
+| clock at the top's registers after the `clk` pin | stated | 625.9 ps (SS), 389.9 ps (FF) | 656.9 ps (SS), 407.0 ps (FF) |
 
 Every figure that involves an SRAM rests on the typical-only macro views and
 is an estimate. The recorded figures of the run are in `runs/signoff.csv`.
 
-## Since release 1.0
+## Release 1.1 against release 1.0
 
-The flow after commit 8554ded recovers cells and clock latency without
-touching the RTL, the outlines, the pins or the macro places (run record
-Recovery of clock latency, hold and repair buffers): scan chains reordered
-along the clock leaves, the slice's SRAM clock branch rebuilt, hold repaired
-to just under zero slack with guard bands in the ECO stages, a 30 ps minimum
-input budget at the slice's command and scan pins, the layout tool's
-crosstalk repair off at the top, no placement buffers kept, and clock trunks
-held to the upper layers. Its study builds (I1 for the slices at commit
-5e77fd0, I2 for the tops at commit e2da61a) give, against run C:
+The flow after release 1.0 recovers cells without touching the RTL, the
+outlines, the pins or the macro places (run record Recovery of clock
+latency, hold and repair buffers): scan chains reordered along the clock
+leaves, the slice's SRAM clock branch rebuilt as a repeated trunk, hold
+repaired to just under zero slack with guard bands in the ECO stages, a
+30 ps minimum input budget at the slice's command and scan pins, the layout
+tool's crosstalk repair off at the top, no placement buffers kept, and clock
+trunks held to the upper layers. Run C (release 1.0) against run D (release
+1.1), base / drop:
 
-| Figure | Run C, base / drop | Study builds, base / drop |
-|---|---|---|
-| slice hold buffers (target at most 2,780) | 5,565 / 4,921 | 900 / 1,324 |
-| top hold buffers (target at most 2,525) | 5,054 / 5,586 | 2,822 / 4,511 (miss) |
-| top repair cells (target at most 18,100) | 27,206 / 27,696 | 14,511 / 10,627 |
-| placed cells, N = 8 | 278,271 / 283,805 | 227,173 / 236,558 |
-| top `clk` registers, mean at SS (target at most 450 ps) | 612.9 / 599.7 ps | 625.9 / 656.9 ps (miss) |
-| top register skew at SS (target: run C's) | 31.9 ps | 71.1 / 55.8 ps (miss) |
-| slice setup / hold, sign-off slack check | +97.9 / +6.9, +60.5 / +7.1 ps | +101.8 / +5.0, +83.6 / +9.2 ps |
-| top setup / hold, sign-off slack check | +12.6 / +5.0, +6.9 / +4.0 ps | +11.3 / +3.6, +8.1 / +3.1 ps |
-| flat timing setup / hold | +23.4 / +4.1, +18.3 / +5.0 ps | +18.2 / +3.8, +21.0 / +3.5 ps |
+| Figure | Target | Run C | Run D |
+|---|---|---|---|
+| slice hold buffers | at most 2,780 | 5,565 / 4,921 | 900 / 1,324 (met) |
+| top hold buffers | at most 2,525 / 2,793 | 5,054 / 5,586 | 2,822 / 4,511 (missed, listed) |
+| top repair cells | at most 18,100 | 27,206 / 27,696 | 14,511 / 10,627 (met) |
+| top `clk` registers, mean at SS | at most 450 ps | 612.9 / 599.7 ps | 625.9 / 656.9 ps (missed, listed) |
+| top register skew at SS | at most run C's | 31.9 ps / not read | 71.1 / 55.8 ps (missed, listed) |
+| key inputs, setup SS / hold FF | wider as latency falls | +12.6 / not read, +6.9 / not read ps | +11.3 / +8.1, +8.1 / +18.8 ps |
+| clock network power, slice / top's own | stated | 0.85 of 2.2 / 2.95 of 16.3 mW (base) | 0.89 of 2.20 / 2.79 of 15.76 mW (base), 0.96 of 2.51 / 3.12 of 18.04 mW (drop) |
+| placed cells, N = 8 | about 183,000 | 278,271 / 283,805 | 227,173 / 236,558 |
+| whole `make signoff` | stated | 11,190 s, the drop's layouts built ahead | 8,674 s (2 h 25 min) from a clean checkout, nothing built ahead |
 
-The study figures come from `signoff run --only` slack, electrical (and
-clocks for the slices), flat timing and the own reports on those builds; the
-study tops' DRC on all 632 windows and the study slices' on 50 windows hold
-only the listed M4.S.2 rows, and LVS passes on all four. No
-`make signoff` of this flow has run yet, so these are not release figures
-and nothing after 8554ded is a release. `make signoff` now builds the drop's
-layouts beside the base's sign-off runs; run C's 3 h 6 min had them built
-ahead of the run.
+`make signoff` now builds the drop's layouts beside the base's sign-off
+runs, so run D's time is that of the whole target from a clean checkout.
+The key inputs' setup slack at SS moved from +12.6 to +11.3 ps (base) and
+from +6.9 to +8.1 ps (drop); their hold slack at FF was not read in run C,
+so the change of the whole window cannot be given. The window did not widen
+as the target expects, because the insertion delay did not fall.
 
 ## Status
 
@@ -94,7 +94,7 @@ listed rows below. The base RTL is frozen at commit 9c09a94 (Specification,
 RTL freeze), with the slice at 187.92 x 125.28 um (23,542.6 um2) and the top
 at 787.32 x 393.66 um (309,936 um2).
 
-Closed in both revisions (run C): timing at both levels in both modes on
+Closed in both revisions (run D): timing at both levels in both modes on
 extracted parasitics; electrical limits; static IR at both levels, the
 top's with supply columns under the slices' centre lines (run record Top:
 supply columns at the slices' centre lines); DRC apart from the M4.S.2 tool
@@ -103,7 +103,9 @@ crossings, gate simulation, equivalence, mutants and coverage at both
 levels; flat timing across the hierarchy, scan flush, four-state runs and
 the floorplan checks; the slice views of both revisions committed and held
 equal to the built ones; the hand-off views of both revisions (`make
-handoff`, `make drop-handoff`, 14 files each).
+handoff` and `make drop-handoff` in run D's clone after the run, 14 files
+each); the recovery targets for the slices' hold buffers and the top's
+repair cells.
 
 Open, each with its figure in `signoff/pending` or in the run records:
 
@@ -114,20 +116,23 @@ Open, each with its figure in `signoff/pending` or in the run records:
   with it;
 - M4.S.2 at the fakeram abstracts' pins, a tool row proved by the geometry
   (run record Slice pin access at the fakeram pins), at both levels;
+- the top's insertion delay (target 450 ps at SS), its register skew (target
+  run C's 31.9 ps) and its hold buffers (targets 2,525 and 2,793), each
+  missed after three attempts and listed with its best figure and what
+  limits it in `signoff/pending` (run records Clock insertion delay and skew,
+  Recovery of clock latency, hold and repair buffers);
 - the key inputs' window: setup at SS on the key inputs is the top's worst
-  path (+12.6 ps base, +6.9 ps drop in run C, +11.3 and +8.1 ps in the study
-  builds), because their budget counts from a reference register with no
+  path, because their budget counts from a reference register with no
   reconvergence credit, so the derates act on the whole insertion delay;
-- the top's insertion delay (target 450 ps at SS), its register skew and its
-  hold buffers (target 2,525), listed with their causes and attempts in
-  `signoff/pending` (run records Clock insertion delay and skew, Recovery of
-  clock latency, hold and repair buffers);
-- a `make signoff` of the flow after release 1.0, for release 1.1;
+- the tree of `apb_pclk` reaches its registers later at SS than in release
+  1.0 (381.8 against 258.5 ps mean in the base, 320.5 against 221.0 ps in
+  the drop); its cause has not been studied;
 - two surviving top mutants that no test within the specification can see
   (run record Bench: the unit slice in the top's draw);
 - the supply columns' via arrays break the deck's V5.M6.AUX.2, V6.M7.AUX.2
   and V7.M8.AUX.2 as the platform's own grids do; sign-off counts these
-  among the markers that stock blocks break too and does not judge them.
+  among the markers that stock blocks break too and does not judge them
+  (counts by rule in the release record).
 
 Each open item of the sign-off command stands with its figure in
 `signoff/pending`. The tools that run each step are listed in
@@ -150,8 +155,8 @@ clock-latency`, `make cell-origin`, `make handoff` (GDS, LEF, Liberty for
 each corner, netlists, SPEF and one SDC per mode in `build/handoff`) and
 `make signoff` (both revisions from a clean checkout to GDS, their sign-off
 runs and the own checks, the drop's layouts built beside the base's sign-off
-runs; run C took 3 h 6 min with four layout threads and `SIGNOFF_JOBS=8`,
-with the drop's layouts built ahead, most of it the two tops' sign-off runs). The final drop is built from the
+runs; run D took 2 h 25 min from a clean checkout with four layout threads
+and `SIGNOFF_JOBS=8`, most of it the two tops' sign-off runs). The final drop is built from the
 patches in `eco/` applied to a copy of the repository: `make drop-synth-slice`,
 `drop-route-slice`, `drop-route-top`, `drop-gds-top`, `drop-signoff` and the
 others in `mk/drop.mk` and `mk/drop-signoff.mk`. `make power-sources`
