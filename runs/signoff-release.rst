@@ -28,8 +28,8 @@ the target itself, beside the base's sign-off runs. The whole target took
 the same flow: the slices' final databases have the cell counts and flow
 timing of build I1, and the tops' those of build I2 (run record Recovery of
 clock latency, hold and repair buffers), and the slice views that the run
-built equal the committed ones of both revisions. Release 1.1 is the commit
-that records this run. After b7a52ca it changes only the README, ``doc/``,
+built equal the committed ones of both revisions. Release 1.1 is commit
+a2c0db4, which records this run. After b7a52ca it changes only the README, ``doc/``,
 ``runs/``, the layout pictures and the texts of the rows of
 ``signoff/pending``, which now name run D's figures; sign-off matches those
 rows by their keys. ``runs/signoff.csv`` holds the run's own rows.

@@ -21,8 +21,8 @@ are reduced from the route stage's pictures of that run's base layouts.
 
 Every figure below comes from run D of run record Make signoff from a clean
 checkout: the whole `make signoff` of both revisions on a clean clone of
-commit b7a52ca. Release 1.1 is the commit that records that run; it
-differs from b7a52ca only in the README, the documents under `doc/`, the run
+commit b7a52ca. Release 1.1 is commit a2c0db4, which records that run;
+it differs from b7a52ca only in the README, the documents under `doc/`, the run
 records under `runs/`, the layout pictures and the texts of the rows of
 `signoff/pending`, which now name run D's figures (sign-off matches the rows
 by their keys); no step of `make signoff` reads the others except
