@@ -172,7 +172,15 @@ both). Global routing added skew that the builder's 30 ps bound did not see: bui
 I1's base top read 72.4 ps of register skew routed, where the builder had
 27.4 ps, with 183 um of its trunk on M4 and M5. The clock nets above the
 leaves are now held to M6 and M7 (61.6 ps on the same placement, 10.7 ps more
-setup slack). The builder also matches the top's registers to the slices'
+setup slack). A third attempt priced the clock wires of the tree builder
+on M6 instead of M5, on the grounds that the trunks are routed on M6 and M7:
+the clock tree stage on run D's base placement wrote a layout identical to
+run D's, because the layout tool already prices clock trunks by the layers
+on which they will be routed, so the attempt changed nothing and was not
+taken further. Run D's routed base top splits its 71.1 ps at SS between the
+trunk, where the regions leave it from 305.4 to 328.2 ps, and the branches
+below it, which take 299 to 331 ps (``make clock-latency``, registers by
+region). The builder also matches the top's registers to the slices'
 latest registers, which the view's insertion delay gives, so the top's
 registers come 2.1 to 13.5 ps (FF) after the slices' mean in flat timing.
 
