@@ -87,8 +87,12 @@ gave about 613 and 380 ps (base) and 600 and 370 ps (drop). They change with
 any rebuild, and each revision's timing views state its own.
 The tree of ``apb_pclk`` reaches its registers later at SS than in release
 1.0: 381.8 against 258.5 ps mean in the base and 320.5 against 221.0 ps in
-the drop; the cause has not been studied. Its period is 10 ns and its port budgets count from its own mean
-arrival, so the APB port timing holds.
+the drop. The first flop of the synchronizer that brings the core reset into
+the ``apb_pclk`` domain is placed beside the ``rst_n`` pin at the west edge,
+and the tree balances every ``apb_pclk`` register to it (run record
+Recovery of clock latency, hold and repair buffers). Its period is 10 ns and
+its port budgets count from its own mean arrival, so the APB port timing
+holds.
 
 Resets
 ------

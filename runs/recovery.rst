@@ -192,6 +192,15 @@ cell-origin``, clock figures from ``make clock-latency``, slack, power and
 IR from the sign-off runs, flat timing from ``make flat-timing``; the drop's
 own checks ran in the drop's copy of the same run.
 
+Figures marked r were not read in run C and come from its layouts rebuilt
+from a clean clone of 3946dff, both revisions, after run D. The rebuild
+reproduces run C: the same flow timing and mean ``clk`` arrival (612.9 and
+599.7 ps at SS) and, in ``signoff run --only slack``, the same slack (+12.6
+/ +5.0 ps base, +6.9 / +4.0 ps drop); the marked figures were read on it
+with ``make clock-latency`` and ``signoff run --only slack,power`` (the
+drop's top without the slices' runs, so its power there is the top's own
+cells only).
+
 =======================================  ================  =============  ===============  =============
 Figure                                   run C, base       run D, base    run C, drop      run D, drop
 =======================================  ================  =============  ===============  =============
@@ -199,20 +208,20 @@ slice logic cells                        27,729            23,141         28,229
 slice hold buffers (at most 2,780)       5,565             900            4,921            1,324
 slice repair cells                       935               1,005          1,644            1,295
 slice setup / hold, sign-off (ps)        +97.9 / +6.9      +101.8 / +5.0  +60.5 / +7.1     +83.6 / +9.2
-slice registers, mean SS / FF (ps)       279.6 / 165.5     280.1 / 166.2  not read         294.2 / 174.5
-slice register skew, SS (ps)             27.4              27.9           not read         34.1
+slice registers, mean SS / FF (ps)       279.6 / 165.5     280.1 / 166.2  295.1 / 174.8 r  294.2 / 174.5
+slice register skew, SS (ps)             27.4              27.9           31.1 r           34.1
 top logic cells                          56,439            42,045         57,973           40,046
 top hold buffers (at most 2,525, 2,793)  5,054             2,822 (miss)   5,586            4,511 (miss)
 top repair cells (at most 18,100)        27,206            14,511         27,696           10,627
 top clk registers, mean SS (450 ps)      612.9             625.9 (miss)   599.7            656.9 (miss)
 top clk registers, mean FF (ps)          380.0             389.9          370.4            407.0
-top register skew, SS (run C's)          31.9              71.1 (miss)    not read         55.8 (miss)
+top register skew, SS (run C's)          31.9              71.1 (miss)    43.7 r           55.8 (miss)
 top setup / hold, sign-off (ps)          +12.6 / +5.0      +11.3 / +3.6   +6.9 / +4.0      +8.1 / +3.1
 flat timing setup / hold (ps)            +23.4 / +4.1      +18.2 / +3.8   +18.3 / +5.0     +21.0 / +3.5
-key inputs, setup SS / hold FF (ps)      +12.6 / not read  +11.3 / +8.1   +6.9 / not read  +8.1 / +18.8
+key inputs, setup SS / hold FF (ps)      +12.6 / +13.9 r   +11.3 / +8.1   +6.9 / +21.8 r   +8.1 / +18.8
 power, slice / block (mW)                69.1 / 569.2      69.1 / 568.4   69.4 / 573.4     69.4 / 573.2
-clock network, slice (mW of cells)       0.85 of 2.2       0.89 of 2.20   not read         0.96 of 2.51
-clock network, top's own (mW of cells)   2.95 of 16.3      2.79 of 15.76  not read         3.12 of 18.04
+clock network, slice (mW of cells)       0.85 of 2.24 r    0.89 of 2.20   0.93 of 2.54 r   0.96 of 2.51
+clock network, top's own (mW of cells)   2.95 of 16.30     2.79 of 15.76  2.92 of 17.95 r  3.12 of 18.04
 static IR, slice / top VDD (%)           0.22 / 1.81       0.22 / 1.81    0.22 / 1.82      0.22 / 1.82
 placed logic cells, N = 8                278,271           227,173        283,805          236,558
 latency, key to header (cycles)          14                14             14               14
@@ -231,8 +240,10 @@ The latency stays at 14 cycles in both revisions (bench, at most 17).
 The key inputs' window is the worst setup slack over the ``key_data``
 endpoints at SS and the worst hold slack over them at FF, read from the
 per-endpoint slack tables of the top's sign-off runs. In run D it is +11.3 /
-+8.1 ps (base) and +8.1 / +18.8 ps (drop); in run C the setup side was +12.6
-and +6.9 ps and the hold side was not read. The window does not widen,
++8.1 ps (base) and +8.1 / +18.8 ps (drop), against +12.6 / +13.9 ps and
++6.9 / +21.8 ps in run C (rebuilt): 19.4 ps of setup and hold slack together
+against 26.5 ps in the base, and 26.9 against 28.7 ps in the drop. The
+window narrowed and does not widen,
 because the insertion delay did not fall: the budget of 302 ps less the
 register's setup time is what the derates on the whole insertion delay
 leave (run record Top closure), and the key registers of run D see
@@ -242,9 +253,24 @@ at 612.9 ps.
 The clock network's power is sign-off's figure for the cells that drive a
 clock net (tree buffers and clock gates), against the power of all standard
 cells of that level, from the bench's workload at TT; the slice's total
-includes its nine SRAM macros and the block's the eight slices. Run C's
-figures were read from its power tables in the same way; the drop's were not
-read in run C.
+includes its nine SRAM macros and the block's the eight slices. The clock
+network's power changed little: in the slices it rose from 0.85 to 0.89 mW
+(base) and from 0.93 to 0.96 mW (drop), at the top it fell from 2.95 to 2.79
+mW (base) and rose from 2.92 to 3.12 mW (drop), whose tree has more buffers
+(844 against 810). Run C's figures are sign-off's on the rebuilt layouts
+(the base top's 2.95 of 16.3 mW equals what run C's own power table gave).
+
+The tree of ``apb_pclk`` reaches its registers at 381.8 ps at SS in run D's
+base against 258.5 ps in run C. The cause is one register: the first flop of
+the synchronizer that brings the core reset into the ``apb_pclk`` domain
+(``u_core_reset_apb_sync.first``) is placed beside the ``rst_n`` pin at the
+die's west edge in run D (x = 6.9 um), where run C's placement had it at x =
+266.5 um, and the tree builder balances every ``apb_pclk`` register to it:
+the gates of the APB stages are reached at 271.6 ps against 150.7 ps, and the
+APB registers themselves stand where they stood. No limit fails on it
+(``apb_pclk`` runs at 10 ns and its port budgets count from its own mean
+arrival); a region for the synchronizer beside the APB block would remove it
+and has not been made.
 
 Placed cells by origin
 ----------------------
@@ -308,7 +334,5 @@ timing on its own extraction, paths with their clock paths expanded):
 Not run
 -------
 
-- The drop's clock latency figures of run C (its slice's) were not read, nor
-  the drop's clock power in run C.
-- Run C's key inputs' hold slack at FF was not read; its worst hold over all
-  endpoints (+5.0 ps base, +4.0 ps drop) bounds it from below.
+- Run C's own tables did not hold the figures marked r above; they were
+  read on its rebuilt layouts.

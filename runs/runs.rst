@@ -519,3 +519,13 @@ views and is an estimate.
      - M4.S.2 x330 (tool row); IR 1.82%
      - 40,046 cells
      - Make signoff from a clean checkout
+   * - run C rebuilt from 3946dff after run D, both tops
+     - top
+     - sign-off slack check
+     - +12.6 (base), +6.9 (drop)
+     - 0.0
+     - +5.0 (base), +4.0 (drop)
+     - 0
+     - not run
+     - 56,439 and 57,973 cells
+     - Recovery of clock latency, hold and repair buffers

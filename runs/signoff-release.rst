@@ -144,7 +144,8 @@ Listed misses of run D, each with its figure and cause:
 Weaknesses that pass their limits and stay listed: the key inputs' setup
 window (+11.3 ps base, +8.1 ps drop, the tops' worst paths), the
 tops' clock insertion delay of about 630 ps at SS, the later ``apb_pclk``
-tree (381.8 ps mean at SS against 258.5 ps in run C, cause not studied), two
+tree (381.8 ps mean at SS against 258.5 ps in run C, set by the core reset's
+synchronizer flop placed at the ``rst_n`` pin), two
 surviving top mutants, and the supply columns' via arrays among the markers
 of rules that stock blocks break too.
 

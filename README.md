@@ -74,18 +74,21 @@ trunks held to the upper layers. Run C (release 1.0) against run D (release
 | top hold buffers | at most 2,525 / 2,793 | 5,054 / 5,586 | 2,822 / 4,511 (missed, listed) |
 | top repair cells | at most 18,100 | 27,206 / 27,696 | 14,511 / 10,627 (met) |
 | top `clk` registers, mean at SS | at most 450 ps | 612.9 / 599.7 ps | 625.9 / 656.9 ps (missed, listed) |
-| top register skew at SS | at most run C's | 31.9 ps / not read | 71.1 / 55.8 ps (missed, listed) |
-| key inputs, setup SS / hold FF | wider as latency falls | +12.6 / not read, +6.9 / not read ps | +11.3 / +8.1, +8.1 / +18.8 ps |
-| clock network power, slice / top's own | stated | 0.85 of 2.2 / 2.95 of 16.3 mW (base) | 0.89 of 2.20 / 2.79 of 15.76 mW (base), 0.96 of 2.51 / 3.12 of 18.04 mW (drop) |
+| top register skew at SS | at most run C's | 31.9 / 43.7 ps | 71.1 / 55.8 ps (missed, listed) |
+| key inputs, setup SS / hold FF | wider as latency falls | +12.6 / +13.9, +6.9 / +21.8 ps | +11.3 / +8.1, +8.1 / +18.8 ps (narrower) |
+| clock network power, slice / top's own | stated | 0.85 of 2.24 / 2.95 of 16.30 mW (base), 0.93 of 2.54 / 2.92 of 17.95 mW (drop) | 0.89 of 2.20 / 2.79 of 15.76 mW (base), 0.96 of 2.51 / 3.12 of 18.04 mW (drop) |
 | placed cells, N = 8 | about 183,000 | 278,271 / 283,805 | 227,173 / 236,558 |
 | whole `make signoff` | stated | 11,190 s, the drop's layouts built ahead | 8,674 s (2 h 25 min) from a clean checkout, nothing built ahead |
 
 `make signoff` now builds the drop's layouts beside the base's sign-off
 runs, so run D's time is that of the whole target from a clean checkout.
-The key inputs' setup slack at SS moved from +12.6 to +11.3 ps (base) and
-from +6.9 to +8.1 ps (drop); their hold slack at FF was not read in run C,
-so the change of the whole window cannot be given. The window did not widen
-as the target expects, because the insertion delay did not fall.
+Run C's drop skew, its key inputs' hold slack, the drop's clock power and
+the slices' clock power were not in run C's tables; they were read on run
+C's layouts rebuilt from a clean clone of 3946dff, which reproduce run C's
+slack and clock figures (run record Recovery of clock latency, hold and
+repair buffers). The key inputs' window narrowed from 26.5 to 19.4 ps of
+setup and hold slack together (base) and from 28.7 to 26.9 ps (drop),
+because the insertion delay did not fall.
 
 ## Status
 
@@ -126,7 +129,10 @@ Open, each with its figure in `signoff/pending` or in the run records:
   reconvergence credit, so the derates act on the whole insertion delay;
 - the tree of `apb_pclk` reaches its registers later at SS than in release
   1.0 (381.8 against 258.5 ps mean in the base, 320.5 against 221.0 ps in
-  the drop); its cause has not been studied;
+  the drop), because the first flop of the core reset's synchronizer into
+  that domain is placed beside the `rst_n` pin at the west edge and the tree
+  balances every `apb_pclk` register to it; no limit fails on it, and a
+  region for that flop has not been made;
 - two surviving top mutants that no test within the specification can see
   (run record Bench: the unit slice in the top's draw);
 - the supply columns' via arrays break the deck's V5.M6.AUX.2, V6.M7.AUX.2
