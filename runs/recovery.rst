@@ -243,12 +243,12 @@ per-endpoint slack tables of the top's sign-off runs. In run D it is +11.3 /
 +8.1 ps (base) and +8.1 / +18.8 ps (drop), against +12.6 / +13.9 ps and
 +6.9 / +21.8 ps in run C (rebuilt): 19.4 ps of setup and hold slack together
 against 26.5 ps in the base, and 26.9 against 28.7 ps in the drop. The
-window narrowed and does not widen,
-because the insertion delay did not fall: the budget of 302 ps less the
-register's setup time is what the derates on the whole insertion delay
-leave (run record Top closure), and the key registers of run D see
-``clk`` at 616.7 ps (base) at SS on mean, where run C's top registers saw it
-at 612.9 ps.
+window did not widen, because the insertion delay did not fall: the budget
+of 302 ps less the register's setup time is what the derates on the whole
+insertion delay leave (run record Top closure), and the key registers of
+run D see ``clk`` at 616.7 ps (base) at SS on mean, where run C's top
+registers saw it at 612.9 ps. Why its hold side fell by 5.8 ps (base) and
+3.0 ps (drop) was not studied.
 
 The clock network's power is sign-off's figure for the cells that drive a
 clock net (tree buffers and clock gates), against the power of all standard

@@ -87,8 +87,9 @@ the slices' clock power were not in run C's tables; they were read on run
 C's layouts rebuilt from a clean clone of 3946dff, which reproduce run C's
 slack and clock figures (run record Recovery of clock latency, hold and
 repair buffers). The key inputs' window narrowed from 26.5 to 19.4 ps of
-setup and hold slack together (base) and from 28.7 to 26.9 ps (drop),
-because the insertion delay did not fall.
+setup and hold slack together (base) and from 28.7 to 26.9 ps (drop). It
+did not widen, since the insertion delay did not fall; why its hold side
+fell by 5.8 and 3.0 ps was not studied.
 
 ## Status
 
