@@ -5,7 +5,8 @@ include tools/checks.mk
 # placed slice are counted as failed, not run, when its placement failed.
 CI_STEPS := model-tests signoff-scc signoff-scc_slice place-slice equiv-slice \
   early-scc_slice early-scc floorplan-slice utilization-slice vt-share-slice flat-bad-case \
-  bench-bad-case power-sources-bad-case clock-latency-bad-case macro-places-bad-case drop-bench-bad-case
+  bench-bad-case power-sources-bad-case clock-latency-bad-case macro-places-bad-case drop-bench-bad-case \
+  copy-timing copy-timing-bad-case
 CI_AFTER_PLACE := equiv-slice early-scc_slice floorplan-slice utilization-slice vt-share-slice
 CI_LOGS := build/ci
 CI_JOBS ?= 4
@@ -116,6 +117,10 @@ ci-power-sources-bad-case: power-sources-bad-case
 ci-clock-latency-bad-case: clock-latency-bad-case
 ci-macro-places-bad-case: macro-places-bad-case
 ci-drop-bench-bad-case: drop-bench-bad-case
+
+.PHONY: ci-copy-timing ci-copy-timing-bad-case
+ci-copy-timing: copy-timing
+ci-copy-timing-bad-case: copy-timing-bad-case
 
 ci-vt-share-slice: $(SLICE)/place.odb
 	@mkdir -p $(CI_LOGS)

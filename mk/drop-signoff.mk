@@ -10,7 +10,7 @@ DROP_SIGNOFF_RUNS := drop-signoff-run-scc_slice drop-signoff-run-scc
 # the project's own checks, run by the copy's make on the drop's layouts
 DROP_OWN_CHECKS := final-utilization-slice final-utilization-top final-vt-share-slice final-vt-share-top \
   final-floorplan-slice final-floorplan-top scan-flush-slice scan-flush-top \
-  xprop-rtl-slice xprop-rtl xprop-slice xprop-top flat-timing clock-latency power-sources-current
+  xprop-rtl-slice xprop-rtl xprop-slice xprop-top flat-timing clock-latency power-sources-current copy-timing
 DROP_PLACES := drop-macro-places-slice drop-macro-places-top macro-places-bad-case
 DROP_SIGNOFF_STEPS := $(DROP_SIGNOFF_BUILD) $(DROP_SIGNOFF_RUNS) $(addprefix drop-,$(DROP_OWN_CHECKS)) $(DROP_PLACES)
 

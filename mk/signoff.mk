@@ -10,7 +10,8 @@ SIGNOFF_OWN := flat-timing flat-timing-bad-case outline-utilization-slice \
   final-floorplan-slice final-floorplan-top \
   scan-flush-slice scan-flush-top scan-flush-bad-case \
   xprop-rtl-slice xprop-rtl xprop-slice xprop-top xprop-bad-cases bench-bad-case \
-  power-sources-current power-sources-bad-case clock-latency clock-latency-bad-case cell-origin
+  power-sources-current power-sources-bad-case clock-latency clock-latency-bad-case cell-origin \
+  copy-timing copy-timing-bad-case
 SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_OWN) $(DROP_SIGNOFF_STEPS)
 
 # the top's folder as mk/top.mk sets it, since this file is read first

@@ -22,3 +22,26 @@ $(eval $(call bench_case,payload_gate_stuck,rtl/slice/scc_slice.sv,after one cyc
 
 .PHONY: bench-bad-case
 bench-bad-case: bench-case-second_seen_stuck bench-case-payload_gate_stuck
+
+# The copy timing check of the reset_core run reaches inside scc_apb, which the sign-off bench may
+# not do, so it runs here on the RTL with its bind added to the bench.
+COPY_TIMING := $(BUILD)/copy-timing
+COPY_TIMING_FILES := $(SLICE_RTL) $(BENCH_COMMON) tb/scc_tb_copy_timing_bind.sv
+
+.PHONY: copy-timing copy-timing-bad-case
+copy-timing: $(COPY_TIMING_FILES)
+	@mkdir -p $(COPY_TIMING)/rtl
+	@printf '%s\n' $^ > $(COPY_TIMING)/rtl/files.f
+	@$(call expect_run,$(COPY_TIMING)/rtl.log,0,^reset_core: [1-9][0-9]* reads of the copies judged,\
+	  $(call simulate,scc_tb,$(COPY_TIMING)/rtl/files.f) +test=reset_core)
+	@grep -q '^BENCH PASS' $(COPY_TIMING)/rtl.log || { echo "copy-timing: no BENCH PASS"; false; }
+
+$(COPY_TIMING)/bad/scc_counters.sv: rtl/top/scc_counters.sv tests/cases/copy_timing/clear_at_reset_start.patch
+	@mkdir -p $(@D)
+	patch -s -o - -r - $^ > $@.new
+	mv $@.new $@
+
+copy-timing-bad-case: $(filter-out rtl/top/scc_counters.sv,$(COPY_TIMING_FILES)) $(COPY_TIMING)/bad/scc_counters.sv
+	@printf '%s\n' $^ > $(COPY_TIMING)/bad/files.f
+	@$(call expect_run,$(COPY_TIMING)/bad.log,1,changed [0-9.]+ ns before the apb_pclk edge that loads it,\
+	  $(call simulate,scc_tb,$(COPY_TIMING)/bad/files.f) +test=reset_core)

@@ -205,6 +205,7 @@ module scc_tb;
   longint beats = 0;
   longint hit_beats = 0;
   longint bubbles = 0;
+  longint ready_low_edges = 0;
   longint corrected_accepted = 0;
   longint corrected_beats = 0;
   longint uncorrectable_accepted = 0;
@@ -243,6 +244,17 @@ module scc_tb;
   longint apb_edge_count = 0;
   realtime apb_done_at = 0.0;
   int op_waits = 0;
+
+  // key_ready-low cycles of the commits that completed, by target
+  int write_commits[8] = '{default: 0};
+  int write_cycles_low[8] = '{default: 0};
+  int write_cycles_high[8] = '{default: 0};
+
+  // Reads of the snapshot copies judged by the copy timing checker at the end of this file. Its
+  // bind into scc_apb of the RTL stands in a file of its own, because the sign-off bench must not
+  // reach inside the design, and a netlist has no scc_apb.
+  bit copy_checker_present = 0;
+  int copy_reads_timed = 0;
 
   // bench data of the vectors run
   string vector_files[4] = '{"ops.hex", "keys.hex", "expect.hex", "counters.hex"};
@@ -473,9 +485,12 @@ module scc_tb;
           fail("key_ready did not rise within 5 cycles of rst_n");
         end
       end else if (!entering) begin
-        if (key_ready === 1'b0) take_bubble();
-        else if (key_ready !== 1'b1) fail("key_ready unknown");
-        else if (op_armed && !op_loose && op_seen > 0 && op_seen < op_words) begin
+        if (key_ready === 1'b0) begin
+          ready_low_edges++;
+          take_bubble();
+        end else if (key_ready !== 1'b1) begin
+          fail("key_ready unknown");
+        end else if (op_armed && !op_loose && op_seen > 0 && op_seen < op_words) begin
           fail("command words of one operation in separate cycles");
         end
       end
@@ -668,14 +683,24 @@ module scc_tb;
       else op_armed = 0;
     endtask
 
+    function automatic void note_key_cycles(int target, int cycles);
+      if (write_commits[target] == 0 || cycles < write_cycles_low[target]) write_cycles_low[target] = cycles;
+      if (write_commits[target] == 0 || cycles > write_cycles_high[target]) write_cycles_high[target] = cycles;
+      write_commits[target]++;
+    endfunction
+
     task automatic commit(int target, int slice, int address, stage_t value);
       bit error;
       bit aborted;
+      longint low_before;
+      low_before = ready_low_edges;
       commit_try(target, slice, address, value, error, aborted);
       if (aborted || error) begin
         fail($sformatf("commit of target %0d, slice %0d, entry %0d ended with pslverr", target, slice, address));
       end else if (op_seen != op_words) begin
         fail($sformatf("commit of target %0d ended after %0d of its %0d command words", target, op_seen, op_words));
+      end else begin
+        note_key_cycles(target, int'(ready_low_edges - low_before));
       end
     endtask
 
@@ -701,6 +726,8 @@ module scc_tb;
     endtask
 
     typedef bit [6:0][31:0] counters_t;
+
+    counters_t checked_counters;
 
     task automatic read_counters(output counters_t values);
       for (int n = 0; n < 7; n++) begin
@@ -729,6 +756,7 @@ module scc_tb;
       if (values[6] != 32'(model.enables)) begin
         fail($sformatf("%s: ENABLES %08h, expected %08h", when, values[6], model.enables));
       end
+      checked_counters = values;
     endtask
 
     // tables
@@ -935,13 +963,15 @@ module scc_tb;
       rst_n = 1'b1;
     endtask
 
+    // A commit is refused after an APB reset until CMD has been written, so software writes it
+    // again even where it would hold the same value.
     task automatic apb_reset(real length);
       apb_presetn = 1'b0;
       #(length);
       apb_presetn = 1'b1;
       ctrl_raw = 0;
       cmd_copy = 0;
-      cmd_known = 1;
+      cmd_known = 0;
     endtask
 
     // every lookup reads entry 0 of both ways while masks and secrets are zero
@@ -965,7 +995,7 @@ module scc_tb;
       rst_n = 1'b1;
       ctrl_raw = 0;
       cmd_copy = 0;
-      cmd_known = 1;
+      cmd_known = 0;
       stage_known = '0;
       wait_core_ready();
       repeat (4) @(posedge apb_pclk);
@@ -1271,11 +1301,47 @@ module scc_tb;
       end
     endtask
 
+    function automatic void key_cycle_range(int first, int last, output int low, output int high, output int count);
+      count = 0;
+      low = 0;
+      high = 0;
+      for (int t = first; t <= last; t++) begin
+        if (write_commits[t] == 0) continue;
+        if (count == 0 || write_cycles_low[t] < low) low = write_cycles_low[t];
+        if (count == 0 || write_cycles_high[t] > high) high = write_cycles_high[t];
+        count += write_commits[t];
+      end
+    endfunction
+
+    function automatic string key_cycle_text(int first, int last);
+      int low;
+      int high;
+      int count;
+      key_cycle_range(first, last, low, high, count);
+      if (count == 0) return "not measured";
+      if (low == high) return $sformatf("%0d", low);
+      return $sformatf("%0d to %0d", low, high);
+    endfunction
+
+    function automatic void check_key_cycles(int first, int last, int wanted, int least, string name);
+      int low;
+      int high;
+      int count;
+      key_cycle_range(first, last, low, high, count);
+      if (count < least) begin
+        fail($sformatf("writes: %0d %s commits measured, expected at least %0d", count, name, least));
+      end else if (low != wanted || high != wanted) begin
+        fail($sformatf("writes: a %s commit took %0d to %0d key cycles, expected %0d", name, low, high, wanted));
+      end
+    endfunction
+
     task automatic test_writes();
       int way;
       int entry;
       int slice;
+      int index;
       bit inserted;
+      template_t images[2];
       bring_up(1);
       build_pool(24, 4);
       configure_slice(0, FIVE_TUPLE, random_secret());
@@ -1311,6 +1377,27 @@ module scc_tb;
         wait_cycles(100);
       end
       $display("writes: %0d rule moves under traffic", moves);
+
+      // a template and then a rule, twelve times, with a descriptor offered in every cycle
+      index = slice_templates[0][0];
+      images[0] = model.template_data[0][index];
+      images[1] = images[0];
+      images[1][639-8*62-:8] = ~images[0][639-8*62-:8];
+      images[1][639-8*30-:8] = ~images[0][639-8*30-:8];
+      images[1][639-8*10-:8] = ~images[0][639-8*10-:8];
+      start_traffic(0);
+      for (int n = 0; n < 12; n++) begin
+        write_template(0, index, images[1 - n % 2]);
+        if (find_rule(0, way, entry)) begin
+          write_rule(0, way, entry, random_rule(0, rule_key(model.rule_data[0][way][entry])));
+        end
+      end
+      $display("writes: template commit %s key cycles, rule commit %s, mask, secret and enables commits %s",
+               key_cycle_text(TARGET_TEMPLATE, TARGET_TEMPLATE), key_cycle_text(TARGET_WAY0, TARGET_WAY1),
+               key_cycle_text(TARGET_MASK, TARGET_ENABLES));
+      check_key_cycles(TARGET_TEMPLATE, TARGET_TEMPLATE, 3, 12, "template");
+      check_key_cycles(TARGET_WAY0, TARGET_WAY1, 1, 12, "rule");
+      check_key_cycles(TARGET_MASK, TARGET_ENABLES, 1, 1, "mask, secret or enables");
       check_counters("end of writes");
     endtask
 
@@ -1737,6 +1824,114 @@ module scc_tb;
       wait_cycles(400);
       probe_expect(error_key, "uncorrectable rule after the core reset");
       check_counters("after the core reset");
+
+      // core resets against reads of the copies
+      copy_reset_sweep(32);
+      if (!copy_checker_present) begin
+        $display("reset_core: copy timing check not bound into this build, port-level check only");
+      end else if (copy_reads_timed == 0) begin
+        fail("the copy timing check judged no read of a copy");
+      end else begin
+        $display("reset_core: %0d reads of the copies judged by the copy timing check", copy_reads_timed);
+      end
+    endtask
+
+    // Each read returns the copy of the last snapshot or zero, whole, and ERRCAP is zero while its
+    // bit 31 is clear.
+    function automatic void judge_copy(int index, bit [31:0] data, counters_t copies, string when);
+      if (data != copies[index] && data != 0) begin
+        fail($sformatf("%s: copy at %03h reads %08h, neither its snapshot %08h nor zero", when,
+                       ADDR_HEADERS + 4 * index, data, copies[index]));
+      end
+      if (index == 5 && !data[31] && data != 0) begin
+        fail($sformatf("%s: ERRCAP reads %08h with bit 31 clear", when, data));
+      end
+    endfunction
+
+    // The edge of clk that a core reset takes to reach the copies is not known to the bench, so
+    // each pass assumes another count of edges and places rst_n that many edges before the one
+    // that precedes a chosen load of apb_prdata, at a random point in its clk cycle. The release
+    // is placed the same way on a later load.
+    function automatic realtime place_reset_edge(realtime clk_edge, real step, realtime load, int count);
+      return clk_edge + step * ($floor((load - clk_edge) / step) - count) + step * $urandom_range(50, 950) / 1000.0;
+    endfunction
+
+    task automatic copy_reset_sweep(int passes);
+      counters_t copies;
+      counters_t values;
+      bit [31:0] data;
+      bit done;
+      int catch_all;
+      int index;
+      int count;
+      real step;
+      realtime first_load;
+      realtime load;
+      realtime clk_edge;
+      realtime fall;
+      realtime rise;
+      catch_all = SLICES - 2;
+      step = $rtoi(clk_period * 1000.0 + 0.5) / 1000.0;
+
+      // every key hits a catch-all rule with a corrected error and reads an uncorrectable entry
+      drain();
+      index = free_template(catch_all);
+      write_template(catch_all, index, make_template(1'b0));
+      write_rule(catch_all, 0, 0, make_rule('0, 8'd1, 24'($urandom()), 8'($urandom()), 6'(index)));
+      corrupt_rule(catch_all, 0, 0, 17, -1);
+      corrupt_rule(SLICES - 1, 1, 0, 9, 90);
+
+      for (int k = 0; k < passes; k++) begin
+        count = 1 + k % 8;
+
+        // every copy nonzero, and checked exactly
+        set_enables(SLICES'(1 << catch_all));
+        invalidate(SLICES - 3, 1, 0);
+        start_traffic(0);
+        wait_cycles(16);
+        check_counters($sformatf("copy reset %0d", k));
+        copies = checked_counters;
+        start_traffic(0);
+
+        // reads back to back, each loading apb_prdata at the edge that ends its setup cycle
+        @(posedge apb_pclk);
+        #(APB_DRIVE_NS);
+        apb_free_at = $realtime;
+        first_load = $realtime - APB_DRIVE_NS + 10.0;
+        done = 0;
+        fork
+          for (int n = 0; !done; n++) begin
+            read_register(ADDR_HEADERS + 12'(4 * (n % 7)), data);
+            judge_copy(n % 7, data, copies, $sformatf("copy reset %0d", k));
+          end
+          begin
+            @(posedge clk);
+            clk_edge = $realtime;
+            load = first_load + 20.0 * (2 + k % 7);
+            fall = place_reset_edge(clk_edge, step, load, count);
+            #(fall - $realtime);
+            rst_n = 1'b0;
+
+            // the release at the minimum length in every second pass, else placed like the assertion
+            if (k % 2 == 0) begin
+              rise = fall + RESET_MIN_NS;
+            end else begin
+              load += k % 8 == 7 ? 140.0 : 40.0;
+              do begin
+                load += 20.0;
+                rise = place_reset_edge(clk_edge, step, load, count);
+              end while (rise - fall < RESET_MIN_NS);
+            end
+            #(rise - $realtime);
+            rst_n = 1'b1;
+            wait_core_ready();
+            repeat (3) @(posedge apb_pclk);
+            done = 1;
+          end
+        join
+        read_counters(values);
+        if (values != '0) fail($sformatf("copy reset %0d: the copies are not zero after the core reset", k));
+      end
     endtask
 
     // a read in the first APB cycle after apb_presetn rises
@@ -1754,6 +1949,148 @@ module scc_tb;
         fail($sformatf("read after the APB reset ended at APB edge %0d after apb_presetn rose, the limit is 4",
                        apb_edge_count - start));
       end
+    endtask
+
+    function automatic bit [23:0] header_spi(bit [639:0] header);
+      int o;
+      o = {image_byte(header, 12), image_byte(header, 13)} == 16'h8100 ? 18 : 14;
+      return {image_byte(header, o + 40), image_byte(header, o + 41), image_byte(header, o + 42)};
+    endfunction
+
+    // the SPI of a probe with one slice enabled, and whether the whole beat is the model's
+    task automatic slice_answer(int slice, output bit [23:0] seen, output bit [23:0] wanted, output bit same);
+      descriptor_t sent;
+      result_t result;
+      drain();
+      set_enables(SLICES'(1 << slice));
+      probe(random_key(), sent);
+      result = model.lookup(sent);
+      same = observed_length == result.length && observed_data == result.data;
+      seen = observed_length == 0 ? 24'd0 : header_spi(observed_data);
+      wanted = result.length == 0 ? 24'd0 : header_spi(result.data);
+    endtask
+
+    function automatic string answers(bit [23:0] seen[2], bit [23:0] wanted[2]);
+      return $sformatf("slice 0 returns SPI %06h, expected %06h, and slice 2 SPI %06h, expected %06h", seen[0],
+                       wanted[0], seen[1], wanted[1]);
+    endfunction
+
+    // an OP commit that apb_presetn cuts in its first cycle, before the core can take it
+    task automatic cut_commit();
+      bit [31:0] rdata;
+      bit error;
+      int waits;
+      bit aborted;
+      @(posedge apb_pclk);
+      #(APB_DRIVE_NS);
+      apb_free_at = $realtime;
+      fork
+        apb_access(1, ADDR_OP, OP_COMMIT, 4'hF, rdata, error, waits, aborted);
+        begin
+          #($urandom_range(500, 8500) / 1000.0);
+          apb_reset(RESET_MIN_NS);
+        end
+      join
+      if (!aborted) fail("the OP access cut by the APB reset got a response");
+    endtask
+
+    // The master starts the cut access again without writing CMD. Should it complete, the model
+    // takes the operation that CMD held before the reset.
+    task automatic repeat_commit(int target, int slice, int address, output bit error);
+      bit [31:0] rdata;
+      int waits;
+      bit aborted;
+      op_target = target;
+      op_slice = slice;
+      op_addr = address;
+      op_stage = stage_copy;
+      op_raw = ctrl_raw;
+      op_words = bubble_cycles(target);
+      op_seen = 0;
+      op_loose = 1;
+      op_armed = 1;
+      apb_access(1, ADDR_OP, OP_COMMIT, 4'hF, rdata, error, waits, aborted);
+      if (aborted) fail("the repeated OP access was cut");
+      op_armed = 0;
+    endtask
+
+    // Every key reads entry 0 of both ways while masks and secrets are zero. Slice 0 holds one
+    // rule there and slice 2 an older one, and CMD addresses slice 2 when an APB reset cuts the
+    // commit. A repeated commit must fail, or write slice 2 alone, and never entry 0 of slice 0.
+    task automatic repeated_commits();
+      rule_t held;
+      rule_t older;
+      rule_t rule;
+      rule_t plain;
+      template_t image;
+      bit [23:0] seen[2];
+      bit [23:0] wanted[2];
+      bit same[2];
+      bit error;
+      write_template(0, 5, make_template(1'b0));
+      write_template(2, 5, make_template(1'b0));
+      held = make_rule('0, 8'd20, 24'hCAF4B0, 8'd1, 6'd5);
+      older = make_rule('0, 8'd20, 24'h958442, 8'd2, 6'd5);
+      rule = make_rule('0, 8'd20, 24'hC14730, 8'd3, 6'd5);
+      write_rule(0, 0, 0, held);
+      write_rule(2, 0, 0, older);
+      repeat (4) add_to_pool(random_key());
+
+      // the enables are written first, because their commit writes CMD
+      set_enables('0);
+      load_stage(rule_stage(rule), 8);
+      set_command(2, TARGET_WAY0, 0);
+      start_traffic(0);
+      wait_cycles(20);
+      cut_commit();
+      repeat_commit(TARGET_WAY0, 2, 0, error);
+      slice_answer(0, seen[0], wanted[0], same[0]);
+      slice_answer(2, seen[1], wanted[1], same[1]);
+      if (!error || !same[0] || !same[1]) begin
+        fail($sformatf("rule commit repeated after an APB reset without a CMD write ended %s pslverr; %s",
+                       error ? "with" : "without", answers(seen, wanted)));
+      end
+
+      // CMD written again
+      commit(TARGET_WAY0, 2, 0, rule_stage(rule));
+      slice_answer(0, seen[0], wanted[0], same[0]);
+      slice_answer(2, seen[1], wanted[1], same[1]);
+      if (!same[0] || !same[1] || seen[1] != 24'hC14730) begin
+        fail($sformatf("rule commit with CMD written again: %s", answers(seen, wanted)));
+      end
+
+      // the same with a template
+      image = make_template(1'b0);
+      set_enables('0);
+      load_stage(template_stage(image), 24);
+      set_command(2, TARGET_TEMPLATE, 5);
+      start_traffic(0);
+      wait_cycles(20);
+      cut_commit();
+      repeat_commit(TARGET_TEMPLATE, 2, 5, error);
+      slice_answer(0, seen[0], wanted[0], same[0]);
+      slice_answer(2, seen[1], wanted[1], same[1]);
+      if (!error || !same[0] || !same[1]) begin
+        fail($sformatf("template commit repeated after an APB reset without a CMD write ended %s pslverr; %s",
+                       error ? "with" : "without", answers(seen, wanted)));
+      end
+      commit(TARGET_TEMPLATE, 2, 5, template_stage(image));
+      probe_expect(random_key(), "slice 2 after its template commit with CMD written again");
+
+      // no access open at the reset
+      plain = make_rule('0, 8'd20, 24'($urandom()), 8'd4, 6'd5);
+      load_stage(rule_stage(plain), 8);
+      apb_reset(RESET_MIN_NS);
+      repeat_commit(TARGET_WAY0, 0, 0, error);
+      if (!error) fail("a commit after an APB reset ended without pslverr before CMD was written");
+      write_register(ADDR_CMD, 32'h0);
+      cmd_copy = 0;
+      cmd_known = 1;
+      commit(TARGET_WAY0, 0, 0, rule_stage(plain));
+      set_enables(SLICES'(1));
+      probe_expect(random_key(), "slice 0 after a commit with CMD written again");
+      drain();
+      pool.delete();
     endtask
 
     task automatic test_reset_apb();
@@ -1776,6 +2113,7 @@ module scc_tb;
       int probe_first;
       int probe_second;
       bring_up(1);
+      repeated_commits();
       build_pool(16, 4);
       for (int s = 0; s < 2; s++) begin
         configure_slice(s, standard_mask(s), random_secret());
@@ -1904,7 +2242,7 @@ module scc_tb;
       join
       ctrl_raw = 0;
       cmd_copy = 0;
-      cmd_known = 1;
+      cmd_known = 0;
       stage_known = '0;
       apb_free_at = -1.0;
 
@@ -2667,6 +3005,64 @@ module scc_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     software.finish_run();
+  end
+
+endmodule
+
+// A copy read through APB must have been stable for a clk period when apb_prdata loads it, since
+// the two clocks are asynchronous. A load at the same instant as a change fails as well, whichever
+// the simulator runs first. While the synchronized core reset is asserted the copies read as zero
+// and are not sampled. It is bound into scc_apb of the RTL by a file of its own:
+//   bind scc_apb scc_tb_copy_timing copy_timing (.*);
+module scc_tb_copy_timing
+  import scc_pkg::*;
+(
+  input logic              apb_pclk,
+  input logic              start,
+  input logic              apb_pwrite,
+  input logic [11:0]       apb_paddr,
+  input logic              core_reset_n,
+  input logic [31:0]       headers,
+  input logic [31:0]       hits,
+  input logic [31:0]       words,
+  input logic [31:0]       corrected,
+  input logic [31:0]       uncorrectable,
+  input logic [31:0]       errcap,
+  input logic [SLICES-1:0] enables
+);
+
+  realtime changed_at[7] = '{default: -1.0e6};
+  realtime loaded_at[7] = '{default: -1.0e6};
+
+  initial scc_tb.copy_checker_present = 1'b1;
+
+  function automatic void report(int index, realtime gap);
+    scc_tb.fail($sformatf("copy at %03h changed %0.3f ns before the apb_pclk edge that loads it into apb_prdata",
+                          12'h100 + 4 * index, gap));
+  endfunction
+
+  function automatic void changed(int index);
+    changed_at[index] = $realtime;
+    if (loaded_at[index] == $realtime) report(index, 0.0);
+  endfunction
+
+  always @(headers) changed(0);
+  always @(hits) changed(1);
+  always @(words) changed(2);
+  always @(corrected) changed(3);
+  always @(uncorrectable) changed(4);
+  always @(errcap) changed(5);
+  always @(enables) changed(6);
+
+  always @(posedge apb_pclk) begin
+    int index;
+    if (start === 1'b1 && apb_pwrite === 1'b0 && core_reset_n === 1'b1 && apb_paddr >= 12'h100
+        && apb_paddr <= 12'h118 && apb_paddr[1:0] == 2'b00) begin
+      index = int'(apb_paddr - 12'h100) / 4;
+      loaded_at[index] = $realtime;
+      scc_tb.copy_reads_timed++;
+      if ($realtime - changed_at[index] < scc_tb.clk_period) report(index, $realtime - changed_at[index]);
+    end
   end
 
 endmodule
