@@ -66,6 +66,8 @@ module scc_apb
   logic error;
   logic [31:0] read_data;
   logic [STAGE_WORDS-1:0] stage_load;
+  logic command_written;
+  logic copy_read;
 
   scc_sync u_acknowledge_sync (
     .clk(apb_pclk),
@@ -84,6 +86,7 @@ module scc_apb
     mapped = 1'b1;
     read_only = 1'b1;
     read_data = '0;
+    copy_read = 1'b0;
     case (apb_paddr)
       ADDR_ID: read_data = ID_VALUE;
       ADDR_CTRL: begin
@@ -96,13 +99,34 @@ module scc_apb
         read_only = 1'b0;
       end
       ADDR_OP: read_only = 1'b0;
-      ADDR_HEADERS: read_data = headers;
-      ADDR_HITS: read_data = hits;
-      ADDR_WORDS: read_data = words;
-      ADDR_CORRECTED: read_data = corrected;
-      ADDR_UNCORRECTABLE: read_data = uncorrectable;
-      ADDR_ERRCAP: read_data = errcap;
-      ADDR_ENABLES: read_data = 32'(enables);
+      ADDR_HEADERS: begin
+        read_data = headers;
+        copy_read = 1'b1;
+      end
+      ADDR_HITS: begin
+        read_data = hits;
+        copy_read = 1'b1;
+      end
+      ADDR_WORDS: begin
+        read_data = words;
+        copy_read = 1'b1;
+      end
+      ADDR_CORRECTED: begin
+        read_data = corrected;
+        copy_read = 1'b1;
+      end
+      ADDR_UNCORRECTABLE: begin
+        read_data = uncorrectable;
+        copy_read = 1'b1;
+      end
+      ADDR_ERRCAP: begin
+        read_data = errcap;
+        copy_read = 1'b1;
+      end
+      ADDR_ENABLES: begin
+        read_data = 32'(enables);
+        copy_read = 1'b1;
+      end
       default: begin
         mapped = stage_access;
         read_only = 1'b0;
@@ -118,7 +142,7 @@ module scc_apb
   // operations 1 to 3 wait for the core, the rest fail at once
   assign op_access = apb_pwrite && apb_paddr == ADDR_OP;
   assign op_value = apb_pwdata[1:0];
-  assign op_refused = op_value == 2'd0 || !core_reset_n || (op_value == 2'd1 && cmd_target >= 3'd6);
+  assign op_refused = op_value == 2'd0 || !core_reset_n || (op_value == 2'd1 && (cmd_target >= 3'd6 || !command_written));
   assign error = !mapped || (apb_pwrite && read_only) || (op_access && op_refused);
 
   always_ff @(posedge apb_pclk) begin
@@ -153,12 +177,24 @@ module scc_apb
     end
   end
 
+  // The core clears the copies as its reset ends, while this domain still holds its synchronized
+  // core reset, so they read as zero for that time and a read never samples them as they change.
   always_ff @(posedge apb_pclk) begin
     if (start && !apb_pwrite) begin
-      apb_prdata <= read_data;
+      apb_prdata <= copy_read && !core_reset_n ? 32'd0 : read_data;
     end
     if (start && op_access && !error) begin
       op <= op_value;
+    end
+  end
+
+  // A commit is refused until CMD has been written after an APB reset, which clears it, so that
+  // a commit repeated after the reset cannot write entry 0 of slice 0.
+  always_ff @(posedge apb_pclk) begin
+    if (!reset_n) begin
+      command_written <= 1'b0;
+    end else if (start && apb_pwrite && !error && apb_paddr == ADDR_CMD) begin
+      command_written <= 1'b1;
     end
   end
 

@@ -68,6 +68,8 @@ module scc_counters
   logic [1:0] capture_table;
   logic [7:0] capture_addr;
 
+  logic reset_delayed;
+  logic copy_clear;
   logic copy_clk;
   logic errcap_valid_copy;
   logic [1:0] errcap_table_copy;
@@ -178,38 +180,34 @@ module scc_counters
     end
   end
 
+  // The copies clear in the first cycle after a core reset, not as it starts, because the APB
+  // domain reads them as zero only once its own synchronizer has seen the reset. Counters, capture
+  // and enables are still clear in that cycle, so the copies load zeros.
+  always_ff @(posedge clk) begin
+    reset_delayed <= reset_n;
+  end
+
+  assign copy_clear = reset_n && !reset_delayed;
+
   // snapshot copies
   scc_clock_gate u_copy_gate (
     .clk        (clk),
-    .enable     (snapshot || !reset_n),
+    .enable     (snapshot || copy_clear),
     .test_enable(test_enable),
     .gated_clk  (copy_clk)
   );
 
   always_ff @(posedge copy_clk) begin
-    if (!reset_n) begin
-      headers_copy <= '0;
-      hits_copy <= '0;
-      words_copy <= '0;
-      corrected_copy <= '0;
-      uncorrectable_copy <= '0;
-      errcap_valid_copy <= 1'b0;
-      errcap_table_copy <= '0;
-      errcap_slice_copy <= '0;
-      errcap_addr_copy <= '0;
-      enables_copy <= '0;
-    end else begin
-      headers_copy <= headers;
-      hits_copy <= hits;
-      words_copy <= words;
-      corrected_copy <= corrected;
-      uncorrectable_copy <= uncorrectable;
-      errcap_valid_copy <= capture_valid;
-      errcap_table_copy <= capture_valid ? capture_table : 2'd0;
-      errcap_slice_copy <= capture_valid ? capture_slice : 3'd0;
-      errcap_addr_copy <= capture_valid ? capture_addr : 8'd0;
-      enables_copy <= enables;
-    end
+    headers_copy <= headers;
+    hits_copy <= hits;
+    words_copy <= words;
+    corrected_copy <= corrected;
+    uncorrectable_copy <= uncorrectable;
+    errcap_valid_copy <= capture_valid;
+    errcap_table_copy <= capture_valid ? capture_table : 2'd0;
+    errcap_slice_copy <= capture_valid ? capture_slice : 3'd0;
+    errcap_addr_copy <= capture_valid ? capture_addr : 8'd0;
+    enables_copy <= enables;
   end
 
   assign errcap_copy = {errcap_valid_copy, 17'd0, errcap_table_copy, 1'b0, errcap_slice_copy, errcap_addr_copy};

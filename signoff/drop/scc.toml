@@ -83,7 +83,7 @@ reason = "staging words and command fields, held by the APB domain while the req
 scheme = "qualified"
 from = ["u_counters.corrected_copy", "u_counters.enables_copy", "u_counters.errcap_addr_copy", "u_counters.errcap_slice_copy", "u_counters.errcap_table_copy", "u_counters.errcap_valid_copy", "u_counters.headers_copy", "u_counters.hits_copy", "u_counters.uncorrectable_copy", "u_counters.words_copy"]
 to = ["u_apb.apb_prdata"]
-reason = "snapshot copies, loaded in the core domain before the acknowledge rises and held until the next operation, which the APB domain cannot start before the synchronized acknowledge has fallen"
+reason = "snapshot copies, which change only in a snapshot and in the first clk cycle after a core reset; a snapshot loads them before the acknowledge rises and they hold until the next operation, which the APB domain cannot start before the synchronized acknowledge has fallen; the clear after a core reset comes at most 4 clk cycles (3.8 ns) after rst_n rises, while the APB domain reads the copies as zero under its own synchronized core reset, which a reset of at least 40 ns holds from at most 30 ns after rst_n falls until at least 10 ns after it rises"
 
 # The drop adds no register stage, so the latency stays at the base's 14 cycles.
 [[goal]]
