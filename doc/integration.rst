@@ -4,9 +4,9 @@ Integration notes
 The service-chain classifier is delivered as one hard block, ``scc``, placed
 once in each pipe of the switch between the parser and the packet editor. It
 contains N placements of the mask slice ``scc_slice`` and is a 2:1
-rectangle, about 720 x 360 um at N = 8. The exact outline is recorded in the
-run records and carried by the LEF view. Signals are routed on M1 to M7, and
-M8 and M9 carry power only. The base revision and the final RTL drop have the
+rectangle of 787.32 x 393.66 um at N = 8, the outline frozen at RTL freeze
+(Specification, RTL freeze) and carried by the LEF view. Signals are routed
+on M1 to M7, and M8 and M9 carry power only. The base revision and the final RTL drop have the
 same outline and pins.
 
 Ports
@@ -116,8 +116,9 @@ inside the block. Both clocks must run while either reset is asserted.
 
 The 4 cycles of the slower clock cover the two-stage synchronizers of both
 domains. What each reset clears and keeps is given in Interface, Resets.
-Note that a core reset leaves all slices disabled, so software must set the
-slice enables again before traffic can hit. Both revisions reset alike.
+Note that a core reset clears every mask, secret and slice enable, so
+software writes the masks and secrets again before it sets the enables. Both
+revisions reset alike.
 
 Scan
 ----

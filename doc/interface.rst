@@ -170,10 +170,12 @@ at which ``key_valid`` and ``key_ready`` are both high. ``key_ready`` is high
 in every cycle except:
 
 * while the core domain is in reset (see `Resets`_);
-* one cycle for each command word of a table operation (see `Table writes`_).
+* one cycle for each command word of a commit (see `Table writes`_);
+* the cycles already taken by a commit that an APB reset abandons, which can
+  stay empty (see `Resets`_).
 
-Throughput is therefore one descriptor per cycle, less one cycle per command
-word.
+Throughput is therefore one descriptor per cycle, less three cycles for a
+template commit and one for every other table write.
 
 Header interface
 ----------------
@@ -223,8 +225,9 @@ otherwise. Sums are modulo 65536.
 All other bytes, the Ethernet and VLAN headers, the rest of the IPv4 and UDP
 headers (UDP checksum included), the VXLAN-GPE header at ``o+28`` and the NSH
 base header and context at ``o+36`` and ``o+44``, are the template's own.
-``hdr_len`` is ``L``. Bytes at and beyond ``L`` are passed from the template
-image, in which software keeps them zero.
+``hdr_len`` is ``L``. The fields above are written wherever they fall, also
+at or beyond ``L``. Every other byte at and beyond ``L`` is taken from the
+template image, in which software keeps it zero.
 
 The flow hash ``F`` is CRC-16 with polynomial 0x1021 and initial value 0xFFFF,
 without reflection or final XOR, over key bits 159 down to 0, most
@@ -429,10 +432,14 @@ hit a key under the new one.
 Registers
 ---------
 
-Byte addresses on ``apb_paddr``. All registers are 32 bits; ``apb_pstrb``
-selects the bytes written of a read-write register. Reads complete in the
-access phase with no wait state. An access to an address not listed, and a
-write to a read-only register, end with ``apb_pslverr`` and change nothing.
+Byte addresses on ``apb_paddr``. All registers are 32 bits, and ``apb_pstrb``
+selects the bytes written of a read-write register. Bits not listed read as 0
+and are ignored on writes, and ``OP`` decodes bits 1:0 only. Every access
+completes with no wait state, except one that starts in an APB reset (see
+`Resets`_) and a write of 1 to 3 to ``OP`` that is passed to the core. A read
+returns the value that the register holds in the cycle before ``apb_pready``
+is asserted. An access to an address not listed, and a write to a read-only
+register, end with ``apb_pslverr`` and change nothing.
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +473,10 @@ write to a read-only register, end with ``apb_pslverr`` and change nothing.
    * - 0x010
      - ``OP``
      - WO
-     - 
-     - 1:0 operation: 1 commit, 2 snapshot, 3 clear error capture; reads 0
+     - after it, a commit ends at once with ``apb_pslverr`` and writes
+       nothing until ``CMD`` has been written, with any strobes
+     - 1:0 operation: 1 commit, 2 snapshot, 3 clear error capture (2 and 3
+       ignore ``CMD``), reads 0
    * - 0x040 + 4j, j = 0 to 23
      - ``STAGE[j]``
      - RW
@@ -524,30 +533,48 @@ error if any has one, naming the first such table in that order. The template
 is read, and can report, only when the slice has a rule hit. An event counts
 once, whichever slice wins, and a disabled slice still reports its errors.
 
-The copies read through APB change only during a snapshot or a core reset. A
-read that meets either returns the old or the new value of each register;
-software reads them after the snapshot has completed and while ``STATUS``
-bit 0 is clear.
+The copies change only in a snapshot and in the first ``clk`` cycle after a
+core reset ends, in which the core clears them. A snapshot is made before the
+core acknowledges its ``OP`` access, so no read meets it. While ``STATUS`` bit
+0 is set, ``HEADERS`` to ``ENABLES`` read as zero. With a core reset of at
+least the minimum length (see `Resets`_), bit 0 is set before ``rst_n`` rises
+and clears no sooner than one ``apb_pclk`` cycle (10 ns) after it, while the
+core clears the copies at most four ``clk`` cycles (3.8 ns) after it. No read
+therefore meets the clear either. From ``rst_n`` falling until bit 0 is set,
+the copies read their old values.
 
-``OP`` values 1 to 3 are operations in the core domain. The access waits with
-``apb_pready`` low until the core acknowledges, and ends with ``apb_pslverr``
-if the core domain is in reset when the access starts or enters reset before
-it acknowledges. After a failed commit the addressed entry holds either its
-old or its new contents, whole, and software writes it again. ``OP`` value 0
-ends at once with ``apb_pslverr``. ``apb_pstrb`` is ignored on a write to
-``OP``. With N below 8, a commit to a slice number of N or above writes
-nothing and completes normally. A clear of the capture and a new
-uncorrectable error in the same core cycle leave the error captured.
-``ERRCAP`` reads 0 while bit 31 is clear. Because APB has one access outstanding, no
+``OP`` values 1 to 3 are operations in the core domain. A write of 0, a write
+while ``STATUS`` bit 0 is set, and a commit that its target (see `Table
+writes`_) or the APB reset column above refuses end at once with
+``apb_pslverr``. Any other write of 1 to 3 is passed to the core. The access
+waits with ``apb_pready`` low until the core acknowledges, and ends with
+``apb_pslverr`` if the core domain enters reset before the acknowledge has
+reached the APB domain. After a failed commit the addressed entry holds
+either its old or its new contents, whole, and software writes it again.
+``apb_pstrb`` is ignored on a write to ``OP``. With N below 8, a commit to a
+slice number of N or above writes nothing and completes normally. A clear of
+the capture and a new uncorrectable error in the same core cycle leave the
+error captured. ``ERRCAP`` reads 0 while bit 31 is clear. Because APB has one access outstanding, no
 other access can meet an open operation; the staging register and ``CMD`` are
 stable while the core reads them.
+
+``STATUS`` bit 1 shows the handshake of an operation with the core. It is set
+from the start of an ``OP`` access that is passed to the core until the core's
+acknowledge has returned to the APB domain, which is after the access has
+completed. It is clear one ``apb_pclk`` cycle after the edge at which that
+access completes, so only an access that follows the ``OP`` access with no
+idle cycle reads it set. The bound assumes that four ``clk`` cycles, the time
+the core takes to drop its acknowledge once the APB domain has withdrawn the
+request, fit in one ``apb_pclk`` cycle (3.8 ns against 10 ns). An ``OP``
+access that starts while bit 1 is set passes its operation to the core only
+after the acknowledge has returned.
 
 Resets
 ------
 
 ``rst_n`` and ``apb_presetn`` are asynchronous inputs. Each is synchronized
 into its own domain and into the other one. Both clocks must run while either
-reset is asserted.
+reset is asserted. ``apb_pclk`` may stop between APB accesses.
 
 .. list-table::
    :header-rows: 1
@@ -557,24 +584,42 @@ reset is asserted.
      - Keeps
    * - ``rst_n``
      - every lookup in flight (no header beat is sent for it), ``key_ready``
-       (low), counters and their copies, ``ERRCAP``, slice enables (every
-       slice misses until software sets them), masks and secrets (zero), the
-       core side of an open operation (the ``OP`` access ends with
-       ``apb_pslverr``)
+       (low), counters and error capture, and their copies as the reset ends
+       (see `Registers`_), slice enables (every slice misses until software
+       sets them), masks and secrets (zero), the core side of an open
+       operation (the ``OP`` access ends with ``apb_pslverr``)
      - SRAM contents, staging register, ``CTRL``, ``CMD``
    * - ``apb_presetn``
-     - ``CTRL``, ``CMD``, the APB side of an open operation and the core's
-       copy of it, which is abandoned; an access open when the reset is
-       asserted gets no response, and the master starts it again after the
-       reset
+     - ``CTRL``, ``CMD`` and the record of a write to it (see ``OP`` in
+       `Registers`_), the APB side of an open operation and the core's copy
+       of it, which is abandoned; an access open when the reset is asserted
+       gets no response, and the master starts it again after the reset
      - staging register, SRAM contents, every core-domain register; lookups
        go on
 
-An abandoned or failed template commit leaves the template wholly old or
-wholly new, because its three macros are written in one cycle or not at all.
+An operation abandoned by an APB reset stops at any point. Any cycle already
+taken from the key interface for one of its words can stay empty, ``WORDS``
+counts only the words sent, and the entry is written only if all its words
+were sent, so a template is left wholly old or wholly new. A commit that the
+master starts again after that reset ends with ``apb_pslverr``, because
+``CMD`` has not been written since. Software then writes ``CMD``, and ``CTRL``
+if it used raw mode, and commits again. A snapshot or a clear of the error
+capture is started again as it is.
 
 Each reset must be held low for at least 4 cycles of ``apb_pclk`` (40 ns),
 the slower clock, which covers the two-stage synchronizers of both domains.
+
+A core reset acts through the two-stage synchronizer of the core domain. Edges
+of ``clk`` are counted here from the first one at which that synchronizer
+samples ``rst_n`` low, which is the first edge after ``rst_n`` falls, or the
+second when ``rst_n`` falls within the setup window of the first. At edges 1
+to 3 ``key_ready`` and ``hdr_valid`` are as without the reset, so descriptors
+can still be accepted and header beats still sampled. From edge 4
+``key_ready`` and ``hdr_valid`` are low, and every lookup still in flight is
+dropped, including those accepted at edges 1 to 3. ``STATUS`` bit 0 follows
+``rst_n`` through the two-stage synchronizer of the APB domain, both as
+``rst_n`` falls and as it rises, and changes at the second ``apb_pclk`` edge
+that samples the new level.
 
 After ``rst_n`` rises, ``key_ready`` rises within 5 ``clk`` cycles; a
 descriptor offered in the first cycle with ``key_ready`` high is accepted and

@@ -30,9 +30,12 @@ Lookup and Header interface).
 
 The pipeline does not stall. Each accepted descriptor gives one header beat
 after a fixed latency, in acceptance order, and a miss gives a beat of zero
-length. Throughput is one descriptor a cycle less one cycle for each command
-word of a table write, which at 1.06 G/s is above the 595 Mpps of
-minimum-size frames at 400 Gb/s.
+length. Throughput is one descriptor a cycle, less three cycles for a
+template commit and one for every other table write. At 1.06 G/s this is
+above the 595 Mpps of minimum-size frames at 400 Gb/s. The requirement of one
+cycle per table write is missed by the template commit, because the slices'
+command port is one 256-bit word wide, a template is written as three words,
+and the slices' pins are frozen.
 
 Pipeline
 --------
@@ -235,9 +238,12 @@ their first stage.
 
 Clock gates are the kit's integrated clock gate cells behind a wrapper, with
 the test enable driven by ``test_mode`` or ``scan_en``. Wide pipeline
-registers are gated by the valid of the stage that feeds them, and the
-staging and configuration registers by their write enables, each with the
-reset added as above.
+registers are gated by the valid of the stage that feeds them, the
+configuration registers by their write enables with the reset added as
+above, and the staging register by its write enables alone, since every
+reset keeps it. The snapshot copies are gated by the snapshot and by the
+first ``clk`` cycle after a core reset, in which they load the cleared
+counters.
 
 Slice floorplan
 ---------------
@@ -314,9 +320,9 @@ over the slices are left to the top's long wires.
 ==  ================  ===============  ==========
 N   Columns           Outline (um)     Spine (um)
 ==  ================  ===============  ==========
-8   4 north, 4 south  about 720 x 360  about 118
+8   4 north, 4 south  787.32 x 393.66  143.10
 7   4 north, 3 south  as N = 8         as N = 8
-6   3 north, 3 south  about 542 x 271  about 30
+6   3 north, 3 south  587.52 x 293.76  43.20
 ==  ================  ===============  ==========
 
 At N = 7 the empty place at the east end of the south row holds the final
