@@ -60,6 +60,8 @@ $(SLICE)/scc_slice.gds: $(SLICE)/final.odb flow/lib/stream.py flow/lib/platform.
 
 # views for the top, one corner a session; the abstract comes with the slow view
 SLICE_VIEW_CORNERS := slow fast typical
+# the same corners for the top's views, which mk/top.mk builds and the hand-off reads
+TOP_VIEW_CORNERS := $(SLICE_VIEW_CORNERS)
 $(SLICE)/views.sum: $(SLICE)/final.odb flow/scc_slice/views.tcl flow/scc_slice/setup.tcl $(FLOW_LIB) $(wildcard flow/scc_slice/*.sdc)
 
 define slice_view

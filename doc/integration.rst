@@ -201,16 +201,26 @@ run holds them equal to the ones it has just built.
    * - GDS
      - merged layout of the block, slices and SRAM macros included
    * - LEF
-     - abstract with outline, pins, supply pins and blockages
+     - abstract of ``scc`` and of ``scc_slice``, with outline, pins,
+       supply pins and blockages; the supply pins of ``scc`` are its whole
+       M9 straps, where the bumps land, and every layer from M1 to M9 is
+       blocked over the outline
    * - Liberty
-     - timing model for each corner (SS 0.63 V 100 C, FF) with the
-       insertion delay
+     - timing model of ``scc`` and of ``scc_slice`` for each corner (SS
+       0.63 V 100 C, FF, TT) with the insertion delay, each written in a
+       session with that corner alone
    * - netlist
      - gate-level netlist of ``scc`` and ``scc_slice``
    * - SPEF
      - extracted parasitics
    * - SDC
      - constraints for the functional and scan shift modes
+
+The timing models come from the final layout with its extracted
+parasitics and the functional constraints less the ports' driving cells,
+which the chip supplies. The model leaves out path exceptions that name an
+end point, here the bounds between ``clk`` and ``apb_pclk``, which no port
+path crosses.
 
 The SRAM macros have typical timing views only and are derated by 10%, so
 the block's internal setup and hold results are estimates. No port path

@@ -28,7 +28,7 @@ $(DROP)/src.copied: $(DROP)/src.sum
 # stages of the base's own make, run in the copy
 DROP_MAKE = $(MAKE) -C $(DROP_SRC) BUILD=$(DROP) BASE_PINS_DEF=$(abspath $(BUILD))/scc/floorplan.def
 DROP_STAGES := synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice \
-  views-built synth-top floorplan-top place-top cts-top route-top gds-top equiv-slice handoff
+  views-built synth-top floorplan-top place-top cts-top route-top gds-top views-top equiv-slice handoff
 
 define drop_stage
 .PHONY: drop-$(1)

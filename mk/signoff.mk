@@ -206,7 +206,8 @@ HANDOFF_SDC_SCRIPT ?= scripts/mode_sdc.tcl
 HANDOFF_MODES := func shift
 HANDOFF_FILES := $(SLICE)/scc_slice.gds $(SLICE)/views/scc_slice.lef \
   $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE)/views/scc_slice_$(corner).lib) \
-  $(SLICE)/final.v $(SLICE)/final.spef $(TOP)/scc.gds $(TOP)/final.v $(TOP)/final.spef
+  $(SLICE)/final.v $(SLICE)/final.spef $(TOP)/scc.gds $(TOP)/views/scc.lef \
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/views/scc_$(corner).lib) $(TOP)/final.v $(TOP)/final.spef
 
 # constraints per mode, written from the final database with every computed delay resolved
 define handoff_sdc
@@ -224,7 +225,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,scc,$(mode),$(TOP))))
 HANDOFF_SDCS := $(foreach design,scc_slice scc,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(design)/$(design)_$(mode).sdc))
 
 .PHONY: handoff handoff-collect
-handoff: gds-slice views-slice gds-top
+handoff: gds-slice views-slice gds-top views-top
 	@$(MAKE) --no-print-directory handoff-collect
 
 # Every input is looked for before any view is written, so that one run names all that is missing.
@@ -237,7 +238,8 @@ handoff-collect:
 	cp $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE)/views/scc_slice_$(corner).lib) $(HANDOFF)/scc_slice/
 	cp $(SLICE)/final.v $(HANDOFF)/scc_slice/scc_slice.v
 	cp $(SLICE)/final.spef $(HANDOFF)/scc_slice/scc_slice.spef
-	cp $(TOP)/scc.gds $(HANDOFF)/scc/
+	cp $(TOP)/scc.gds $(TOP)/views/scc.lef $(HANDOFF)/scc/
+	cp $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/views/scc_$(corner).lib) $(HANDOFF)/scc/
 	cp $(TOP)/final.v $(HANDOFF)/scc/scc.v
 	cp $(TOP)/final.spef $(HANDOFF)/scc/scc.spef
 	cd $(HANDOFF) && find scc_slice scc -type f | sort | xargs sha256sum > SHA256SUMS

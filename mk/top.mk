@@ -29,15 +29,28 @@ $(TOP)/scc.gds: $(TOP)/final.odb $(SLICE)/scc_slice.gds $(SLICE)/views/scc_slice
 	  -rd "layer_tech=$(call platform,set layer_tech)" \
 	  > $(TOP)/logs/stream.log 2>&1 || { tail -n 20 $(TOP)/logs/stream.log; exit 1; }
 
+# views of the block for the chip, one corner a session; the abstract comes with the slow view
+$(TOP)/views.sum: $(TOP)/final.odb flow/scc/views.tcl flow/scc/setup.tcl $(FLOW_LIB) $(wildcard flow/scc/*.sdc) \
+  $(SLICE)/views/scc_slice.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(SLICE)/views/scc_slice_$(corner).lib)
+
+define top_view
+$(TOP)/views/scc_$(1).lib: export VIEW_CORNER = $(1)
+$(TOP)/views/scc_$(1).lib: $(TOP)/views.sum
+	$$(call layout,flow/scc/views.tcl,$(TOP)/logs/views_$(1).log)
+endef
+$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call top_view,$(corner))))
+$(TOP)/views/scc.lef: $(TOP)/views/scc_slow.lib
+
 $(TOP)/%.png: $(TOP)/%.odb flow/lib/picture.tcl flow/lib/platform.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/$*.def IMAGE=$@ HEAT_IMAGE=$(TOP)/$*_demand.png \
 	  BLOCK_LEFS=$(abspath $(SLICE)/views/scc_slice.lef) \
 	  openroad -exit -no_splash flow/lib/picture.tcl > $(TOP)/logs/$*_picture.log 2>&1
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top views-top
 synth-top: $(TOP)/synth/scc.v
 floorplan-top: $(TOP)/floorplan.odb $(TOP)/floorplan.png
 place-top: $(TOP)/place.odb $(TOP)/place.png
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/final.odb $(TOP)/route.png
 gds-top: $(TOP)/scc.gds
+views-top: $(TOP)/views/scc.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/views/scc_$(corner).lib)
