@@ -62,31 +62,30 @@ arrival (see Interface, Port timing).
      - drop, SS
      - drop, FF
    * - ``clk``, the top's registers
-     - 591.3 / 625.9 / 662.3
-     - 368.5 / 389.9 / 419.3
-     - 627.3 / 656.9 / 683.1
-     - 388.1 / 407.0 / 427.8
+     - 599.6 / 621.7 / 641.5
+     - 376.2 / 388.4 / 406.6
+     - 645.1 / 678.5 / 703.4
+     - 404.7 / 421.9 / 441.4
    * - ``clk``, the slices' registers (slice pin and the slice's view)
-     - 624.2 / 637.4 / 659.1
-     - 391.7 / 402.1 / 420.4
-     - 648.7 / 662.9 / 679.0
-     - 399.2 / 409.8 / 418.7
+     - 612.0 / 620.6 / 624.6
+     - 387.9 / 392.8 / 396.1
+     - 671.9 / 684.6 / 694.9
+     - 423.2 / 432.3 / 439.2
    * - ``apb_pclk``, registers
-     - 361.9 / 381.8 / 391.2
-     - 215.6 / 231.8 / 238.3
-     - 300.0 / 320.5 / 339.9
-     - 180.0 / 192.8 / 201.5
+     - 339.2 / 353.6 / 358.1
+     - 203.3 / 216.5 / 221.2
+     - 369.6 / 384.0 / 392.2
+     - 218.3 / 228.6 / 233.1
 
 The figures are measured by ``make clock-latency`` on the extracted
-parasitics of the layouts that ``make signoff`` built at commit b7a52ca
-(run record Make signoff from a clean checkout, run D, release 1.1), for
-both revisions. The chip must expect the registers of the block to see the
-``clk`` edge about 626 ps after the pin at SS and 390 ps after it at FF in
-the base revision, and about 657 ps and 407 ps in the final drop. Release 1.0
-gave about 613 and 380 ps (base) and 600 and 370 ps (drop). They change with
-any rebuild, and each revision's timing views state its own.
+parasitics of the layouts that ``make signoff`` built at commit cc1f1af
+(run record Make signoff from a clean checkout, run E), for both
+revisions. The chip must expect the registers of the block to see the
+``clk`` edge about 622 ps after the pin at SS and 388 ps after it at FF in
+the base revision, and about 679 ps and 422 ps in the final drop. They
+change with any rebuild, and each revision's timing views state its own.
 The tree of ``apb_pclk`` reaches its registers later at SS than in release
-1.0: 381.8 against 258.5 ps mean in the base and 320.5 against 221.0 ps in
+1.0: 353.6 against 258.5 ps mean in the base and 384.0 against 221.0 ps in
 the drop. The first flop of the synchronizer that brings the core reset into
 the ``apb_pclk`` domain is placed beside the ``rst_n`` pin at the west edge,
 and the tree balances every ``apb_pclk`` register to it (run record
@@ -169,20 +168,20 @@ characterized, so the IR results are estimates.
      - base revision
      - final drop
    * - power of a slice, the bench's workload
-     - 69.1 mW, of which 66.9 mW in the SRAM macros and 0.89 mW in the clock network
-     - 69.4 mW, of which 66.9 mW in the SRAM macros and 0.96 mW in the clock network
+     - 69.0 mW, of which 66.9 mW in the SRAM macros and 0.88 mW in the clock network
+     - 69.3 mW, of which 66.9 mW in the SRAM macros and 0.96 mW in the clock network
    * - power of the block, eight slices included
-     - 568.4 mW, of which 2.79 mW in the top's own clock network
-     - 573.2 mW, of which 3.12 mW in the top's own clock network
+     - 569.0 mW, of which 3.04 mW in the top's own clock network
+     - 571.5 mW, of which 2.95 mW in the top's own clock network
    * - static IR drop in a slice, of its 0.5% share
      - 0.22%
      - 0.22%
    * - static IR drop at the top, of its 2.5% share
      - 1.81% VDD, 1.26% VSS
-     - 1.82% VDD, 1.27% VSS
+     - 1.81% VDD, 1.27% VSS
 
-The figures come from run D of run record Make signoff from a clean
-checkout (commit b7a52ca, release 1.1).
+The figures come from run E of run record Make signoff from a clean
+checkout (commit cc1f1af).
 
 Hand-off views
 --------------

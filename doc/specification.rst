@@ -460,14 +460,14 @@ Sizing
 
 The plan's estimates were 21,000 cells a slice and 15,000 for the logic of
 the top, 183,000 placed cells at N = 8. The layouts that ``make signoff``
-built at commit b7a52ca (run D of run record Make signoff from a clean
-checkout, release 1.1) hold 23,141 logic cells a slice and 42,045 at the
-top in the base revision, so the planned size is corrected to about 227,000
-placed cells (8 x 23,141 + 42,045 = 227,173); the final drop places 8 x
-24,564 + 40,046 = 236,558. Counted as sign-off counts them, the synthesized
-logic of all levels is 182,540 cells (8 x 19,967 + 22,804). N stays at 8,
-because the requirements name eight slices, eight candidates and 72 macros,
-so the estimate is corrected and not the design.
+built at commit cc1f1af (run E of run record Make signoff from a clean
+checkout) hold 23,141 logic cells a slice and 37,643 at the top in the base
+revision, so the planned size is corrected to about 223,000 placed cells
+(8 x 23,141 + 37,643 = 222,771); the final drop places 8 x 24,564 + 37,827 = 234,339.
+Counted as sign-off counts them, the synthesized logic of all levels is
+182,516 cells (8 x 19,967 + 22,780). N stays at 8, because the requirements
+name eight slices, eight candidates and 72 macros, so the estimate is
+corrected and not the design.
 
 .. list-table::
    :header-rows: 1
@@ -477,34 +477,36 @@ so the estimate is corrected and not the design.
      - Top
    * - synthesis, scan flops included
      - 19,907
-     - 22,809
+     - 22,619
    * - port buffers
      - 990
-     - 1,104
+     - 1,103
    * - slew, capacitance and length repair
      - 64
-     - 5,041
+     - 9,699
    * - other repair buffers and rebuilt logic
      - 941
-     - 9,470
+     - 246
    * - hold buffers
      - 900
-     - 2,822
+     - 3,139
    * - clock tree
      - 339
-     - 799
+     - 837
    * - logic cells
      - 23,141
-     - 42,045
+     - 37,643
 
 The slice's hold buffers stand mostly at its SRAM inputs (768 of 900), where the typical-view models need about 50 ps of hold at every
 corner (an estimate). The top's repair buffers stand mostly on the merge
 tree and on the broadcast of the key and commands to the slices, which span
-the spine, and its hold buffers at the key inputs (899), the merge tree
-(789), the header builder (636) and the scan chains (442). Taps and fill are not counted. The counts come from ``make
-cell-origin`` in run D; run C of release 1.0 placed 8 x 27,729 + 56,439 =
-278,271, and the run record Recovery of clock latency, hold and repair
-buffers gives both runs by origin, level and revision. The top's hold buffers
+the spine, and its hold buffers at the key inputs (1,005), the header
+builder (1,021), the scan chains (528) and the merge tree (506). Taps and
+fill are not counted. The counts come from ``make cell-origin`` in run E;
+run D of release 1.1 placed 8 x 23,141 + 42,045 = 227,173 and run C of
+release 1.0 8 x 27,729 + 56,439 = 278,271, and the run record Recovery of
+clock latency, hold and repair buffers gives runs C and D by origin, level
+and revision. The top's hold buffers
 fell from 10,022 to 5,797 between the layouts at f7b94ff and 8f370b1, whose
 only change to the slice was the ECO stage's contact round. That round moved
 the slice's timing views by at most 0.02 ps, which was enough to change the
@@ -520,6 +522,9 @@ a slice its own copies of register 4 and of the key in register 5 after the
 first routed slice at the frozen outline missed setup by 669.9 ps (run
 record Slice at the frozen outline). From then on an RTL change needs a
 reason from a report, a review or a failing test, and its commit says so.
+The top's RTL changed once since, at commit e2304a4 in both revisions,
+after two tests of the bench failed on it (run record Top: a commit after
+an APB reset, the copies across a core reset).
 
 ==========  =======================  ============  =========================
 Level       Die                      Area          Run

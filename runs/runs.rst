@@ -529,3 +529,53 @@ views and is an estimate.
      - not run
      - 56,439 and 57,973 cells
      - Recovery of clock latency, hold and repair buffers
+   * - study builds of the top at e2304a4, both revisions
+     - top
+     - sign-off timing and crossings
+     - +13.9 (base)
+     - 0.0
+     - +1.9 (base)
+     - 0
+     - not run; 0 router violations
+     - 37,643 cells (base)
+     - Top: a commit after an APB reset, the copies across a core reset
+   * - make signoff at cc1f1af (run E), slice
+     - slice
+     - sign-off
+     - +101.8
+     - 0.0
+     - +5.0
+     - 0
+     - M4.S.2 x94 (tool row); IR 0.22%
+     - 23,141 cells
+     - Make signoff from a clean checkout
+   * - make signoff at cc1f1af (run E), top
+     - top
+     - sign-off
+     - +13.9
+     - 0.0
+     - +1.9
+     - 0
+     - M4.S.2 x330 (tool row); IR 1.81%
+     - 37,643 cells
+     - Make signoff from a clean checkout
+   * - make signoff at cc1f1af (run E), drop slice
+     - slice
+     - sign-off
+     - +83.6
+     - 0.0
+     - +9.2
+     - 0
+     - M4.S.2 x88 (tool row); IR 0.22%
+     - 24,564 cells
+     - Make signoff from a clean checkout
+   * - make signoff at cc1f1af (run E), drop top
+     - top
+     - sign-off
+     - +4.0
+     - 0.0
+     - +4.5
+     - 0
+     - M4.S.2 x348 (tool row); IR 1.81%
+     - 37,827 cells
+     - Make signoff from a clean checkout

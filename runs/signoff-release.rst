@@ -1,13 +1,17 @@
 Make signoff from a clean checkout
 ==================================
 
-Four runs of ``make signoff`` on fresh clones, each with ``build/`` linked
+Five runs of ``make signoff`` on fresh clones, each with ``build/`` linked
 to an empty folder, four layout threads and ``SIGNOFF_JOBS=8``, with no other
 sign-off run of a top beside them.
 
+- Run E, commit cc1f1af: both revisions from a clean checkout after the
+  top's RTL mend and the block's views, the drop's steps run again by
+  ``make drop-signoff`` in the same clone. It is the run behind the
+  README's figures.
 - Run D, commit b7a52ca, the release run of 1.1: the whole target, both
   revisions, from a clean checkout with nothing built ahead, 8,674 s (2 h 25
-  min). It is the run behind the README's figures and release 1.1.
+  min).
 - Run C, commit 3946dff, the release run of 1.0: the whole target, both
   revisions, 11,190 s (3 h 6 min), with the drop's layouts built ahead.
 - Run A, commit 8f370b1: the whole target, both revisions, 11,595 s.
@@ -16,6 +20,177 @@ sign-off run of a top beside them.
   base revision's steps alone, ``make signoff SIGNOFF_JOBS=8
   DROP_SIGNOFF_STEPS=``, because a second run of both revisions would not
   have ended within the session.
+
+Run E, commit cc1f1af
+---------------------
+
+``make signoff SIGNOFF_JOBS=8`` on a fresh clone of commit cc1f1af, with
+``build/`` linked to an empty folder and four layout threads, nothing built
+ahead. Commit cc1f1af changes the top's RTL of both revisions (a commit is
+refused until ``CMD`` is written after an APB reset, and the snapshot
+copies clear as a core reset ends while the APB domain reads them as zero;
+run record Top: a commit after an APB reset, the copies across a core
+reset), adds the bench's new checks and ``make copy-timing``, and writes
+the block's own abstract and timing models. The slices are unchanged, and
+their layouts and views equal run D's. ``make signoff`` ran 8,410 s up to its stop in the
+drop top's sign-off run (see below), and ``make drop-signoff`` then took
+5,239 s for the drop's steps; ``make ci`` ran in another clone beside the
+first 30 minutes, and the base top's sign-off run took 4,376 s against run
+D's 2,950. The tops'
+final timing reports equal those of study builds made in the checkout from
+the same files, which were laid out before the run and judged at sign-off
+for timing and crossings alone.
+
+The clone stood outside the checkout's parent folder, so the lock check of
+the base runs found no lock and stood not applicable (26 passed). The same
+check run alone on the clone afterwards (``signoff run ... --only lock``,
+each level with its own output folder) passed 3 of 3 items at both levels;
+the drop's runs compared the lock within the run.
+
+Verdicts (last lines of the four sign-off reports)::
+
+  SIGNOFF OPEN scc_slice (not signed off): 26 passed; open: drc, goals; not applicable: lock, frozen, antenna, levels, faults, record
+  SIGNOFF OPEN scc (not signed off): 26 passed; open: drc, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  SIGNOFF OPEN scc_slice-drop (not signed off): 27 passed; open: drc, goals; not applicable: lock, antenna, levels, faults, record
+  SIGNOFF OPEN scc-drop (not signed off): 27 passed; open: drc, levels; not applicable: lock, antenna, rebuilt, faults, record
+
+Every open item is a listed row of ``signoff/pending`` or follows from one,
+as in run D: drc is M4.S.2 at the fakeram abstracts' pins (slices 94 and
+88 markers on 50 of their 247 windows, tops 330 and 348 on all 632
+windows, all inside the slice instances; a tool row), goals is the slice's
+die area, and each top's levels item is open because its slice's run is
+open.
+
+Excerpts of the base top's report::
+
+  PASS  equiv        6 of 6 items passed, 97 s
+  PASS  power        4 of 4 items passed, 613 s
+  PASS  gatesim      24 of 24 items passed, 782 s
+  PASS  lvs          7 of 7 items passed, 834 s
+  PASS  ir           2 of 2 items passed, 1571 s
+  PASS  routing      6 of 6 items passed, 1833 s
+  PASS  mutants      2 of 2 items passed, 2374 s
+  OPEN  drc          3 of 4 items passed, 4367 s
+          fail rule/M4.S.2: 330 of 'Min. horizontal spacing between M4 : 40nm' [...] [open: tool: ...]
+          note: the deck ran on 632 of the die's 3160 windows; --seed draws others
+          note: 244619 markers lie in 17 rules that stock blocks break too, and are not judged
+  pass drop/VDD: 1.8057 % (at most 2.5), 12.6 mV at u_slice1 (93.18, 62.64)
+  pass drop/VSS: 1.2616 % (at most 2.5), 8.83 mV at u_slice2 (293.196, 331.014)
+
+Figures of the four runs (sign-off's slack, power, IR and size checks,
+``make cell-origin`` for the placed logic cells; slack in ps, func mode):
+
+==========================  =============  ============  ============  =============
+figure                      slice, base    top, base     slice, drop   top, drop
+==========================  =============  ============  ============  =============
+setup, SS                   +101.8         +13.9         +83.6         +4.0
+hold, FF                    +5.0           +1.9          +9.2          +4.5
+hold, SS                    +9.5           +23.2         +21.6         +11.3
+setup, shift, SS            +4,177.9       +228.3        +4,185.6      +166.4
+worst setup path            macro read     key_data[45]  scan_en to a  key_data[174]
+                            to a register  to u_key.key  clock gate    to u_key.key
+power, bench workload       69.0 mW        569.0 mW      69.3 mW       571.5 mW
+clock network power         0.88 mW        3.04 mW       0.96 mW       2.95 mW
+static IR, VDD / VSS        0.22/0.22%     1.81/1.26%    0.22/0.22%    1.81/1.27%
+placed logic cells          23,141         37,643        24,564        37,827
+synthesized logic cells     19,967         22,780        20,722        23,110
+bench, gate simulation      15, 24 of 24   16, 24 of 24  15, 24 of 24  16, 24 of 24
+coverage, lines / branches  100 / 100%     100 / 99.4%   100 / 100%    100 / 99.5%
+mutants, all / control      30/30, 20/20   30/30, 18/20  30/30, 20/20  30/30, 18/20
+==========================  =============  ============  ============  =============
+
+The clock network's power is sign-off's figure for the cells that drive a
+clock net: in the slices 0.88 mW (base) and 0.96 mW mW (drop), at the tops
+3.04 mW (base) and 2.95 mW mW (drop) of the top's own cells.
+
+Own checks of run E: every step passed except
+``outline-utilization-slice`` (26.59% against 49 to 51%, listed), among
+them the new ``copy-timing`` of both revisions (687 reads of the copies
+judged in the base) and ``copy-timing-bad-case``. The sign-off steps end as
+FAIL in the step table because only SIGNOFF PASS passes a step there. Flat
+timing across the hierarchy (``make flat-timing`` and the drop's, slack in
+ps):
+
+========  ===========  ===========  ============  ===========
+revision  func SS      func FF      shift SS      shift FF
+          setup/hold   setup/hold   setup/hold    setup/hold
+========  ===========  ===========  ============  ===========
+base      +34.1/+11.2  +152.8/+2.5  +202.0/+11.2  +514.3/+2.5
+drop      +23.7/+11.1  +146.9/+3.2  +192.9/+11.1  +471.2/+3.2
+========  ===========  ===========  ============  ===========
+
+SLVT share: base slice 1.35%, top 12.36%; drop slice 2.50%, top 11.64% (at most 28%).
+Floorplan checks of both revisions pass, and the drop holds every slice and
+SRAM macro in its base place. Scan flush passes at both levels of both
+revisions, and so do the four-state runs. Clock latency at ``clk`` (``make
+clock-latency``, mean over the top's registers): base 621.7 ps (SS) and
+388.4 ps (FF), register skew 41.8 ps at SS; drop 678.5 ps and 421.9 ps, register skew 58.2 ps.
+
+After the runs, ``make handoff`` and ``make drop-handoff`` in the same clone
+wrote 18 views each, the block's LEF and its Liberty for slow, fast and
+typical among them, and ``make readme-picture`` the README's pictures from
+the base layouts.
+
+Step times of run E (s): gds-slice 520, gds-top 517, slice sign-off 1,122,
+top sign-off 4,376, base own checks about 450; beside the base's sign-off
+runs the drop's layouts (drop-gds-slice 331, drop-gds-top 686); then, in
+``make drop-signoff``, drop slice sign-off 1,061, drop top sign-off 3,926, drop own
+checks about 250.
+
+How the drop's steps came to run twice: during the run a link was made
+from the clone's parent folder, and from the drop copy's, to the lock, so
+that the lock check of the later runs could compare it. In the drop's
+copy the bench patch of the final drop changes the design descriptions
+(their list of bench runs), which the lock holds for the base, so both drop
+runs failed the lock (``2 of 12 locked files are missing or changed:
+designs/scc.json, designs/scc_slice.json``), where run D had found no lock
+from the copy. The link was removed, the target stopped in the drop top's
+run, and ``make drop-signoff`` ran the drop's steps again in the same clone
+on the same layouts. The verdicts above are those of that second run.
+
+Listed misses of run E, each with its figure and cause: the slice's
+die-area goal and 26.6% utilization (the tops' levels items follow), the
+M4.S.2 tool rows, the template commit's three key cycles against one cycle
+per table write, and the recovery targets that three attempts missed: the
+top's mean ``clk`` arrival (621.7 and 678.5 ps at SS against 450 ps), its
+register skew (41.8 and 58.2 ps against run C's 31.9 ps) and the base
+top's hold buffers (3,139 against 2,525; run D's 2,822 stays the best). The
+drop top's 2,772 hold buffers meet their target of 2,793 for the first
+time.
+
+Weaknesses that pass their limits and stay listed: the key inputs' setup
+window (+13.9 ps base, +4.0 ps drop at SS), the tops' insertion delay,
+the later ``apb_pclk`` tree (353.6 ps mean at SS in the base, set by the
+core reset's synchronizer flop at the ``rst_n`` pin), the copy timing check
+on RTL alone, two surviving top mutants, and the supply columns' via arrays
+among the markers of rules that stock blocks break too.
+
+The tops' DRC markers of rules that stock blocks break too, which sign-off
+notes and does not judge, by rule over all 632 windows (244,619 in the base
+top of run E and 245,617 in the drop's), against run D:
+
+============  ===========  ===========  ===========  ===========
+Rule          run D, base  run D, drop  run E, base  run E, drop
+============  ===========  ===========  ===========  ===========
+V5.M6.AUX.2   92,141       82,016       71,378       71,922
+V4.M5.AUX.2   77,038       76,785       76,687       76,623
+V2.M3.AUX.2   35,567       35,356       35,391       35,203
+V7.M8.AUX.2   15,815       15,746       15,737       15,791
+M4.S.5        14,112       11,463       9,671        10,542
+M1.S.2        13,175       13,756       13,766       13,212
+LIG.S.4-5     11,966       12,083       12,308       11,965
+M5.S.5        7,135        5,272        3,954        4,607
+V6.M7.AUX.2   4,312        4,312        4,312        4,312
+M4.S.3        706          696          728          776
+V1.S.4        374          375          375          388
+LIG.LISD.S.7  84           64           84           64
+M4.S.4        75           53           89           79
+V0.S.1        65           64           65           64
+M1.S.4-5      56           46           56           46
+GATE.S.1      11           11           11           11
+M1.S.6        7            12           7            12
+============  ===========  ===========  ===========  ===========
+
 
 Run D, commit b7a52ca (release 1.1)
 -----------------------------------
