@@ -22,9 +22,9 @@ from the route stage's pictures of that run's base layouts.
 Every figure below comes from run E of run record Make signoff from a clean
 checkout: `make signoff` of both revisions on a clean clone of commit
 cc1f1af, whose drop steps were run again by `make drop-signoff` in the same
-clone (the record says why). The commit that records the run differs from
-cc1f1af only in the README, the documents under `doc/`, the run records
-under `runs/`, the layout pictures and the texts of the rows of
+clone (the record says why). The commits after cc1f1af change only the
+tool notes under `tools/`, the README, the documents under `doc/`, the run
+records under `runs/`, the layout pictures and the texts of the rows of
 `signoff/pending`, which sign-off matches by their keys; `runs/signoff.csv`
 holds the run's own rows. Release 1.1 is commit a2c0db4 (run D) and
 release 1.0 commit 8554ded (run C).
