@@ -149,8 +149,9 @@ of the placed slice netlist, `signoff run --early` on both levels, the
 floorplan, utilization and Vt checks, the copy timing check, and the bad
 cases of the flat timing script, the bench's template sequences, the bump
 feed points, the clock latency script, the macro place check and the copy
-timing check. At commit cc1f1af it passed 18 of 18 in a fresh clone with an
-empty HOME (1,308 s, beside run E).
+timing check. It passed 18 of 18 in a fresh clone with an empty HOME at
+commit cc1f1af (1,308 s, beside run E) and at de53cb4 (1,344 s); the one
+later commit changes the README.
 
 Other targets: `make route-slice gds-slice views-slice`, `make route-top
 gds-top`, `make flat-timing`, `make xprop`, `make scan-flush`, `make
